@@ -13,7 +13,7 @@ foreach lib [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
 
 # Mode
 # Each mode is read from its own SDC once the tree is built, as sign-off
-# reads it. The scan chains are timed in the shift mode alone.
+# reads it.
 proc read_mode {mode} {
     set ::clock_tree_built 1
     read_sdc $::env([string toupper $mode]_SDC)
@@ -26,7 +26,7 @@ proc report_corner_timing {stage} {
     set report [open $::env(REPORTS_DIR)/${stage}_timing.txt w]
     foreach corner {slow fast} {
         set scene [sta::find_scene $corner]
-        set line [format "%s %-4s  setup WNS %7.1f ps  TNS %9.1f ps  hold WNS %7.1f ps  TNS %9.1f ps" \
+        set line [format "%s %-4s  worst setup %7.1f ps  TNS %9.1f ps  worst hold %7.1f ps  TNS %9.1f ps" \
             $stage $corner \
             [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
             [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \

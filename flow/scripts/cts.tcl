@@ -29,9 +29,10 @@ proc ungated_port {net} {
 }
 
 # SRAM clock pins off the tree
-# The tree builder puts macros on a tree of their own, which clocks the banks
-# well ahead of the flops around them and costs hold buffers on every input.
-# Their pins leave clk here and join the register tree once it is built.
+# The tree builder puts macros on a tree of their own and balances it apart
+# from the registers, so a bank can be clocked far from the flops that feed
+# and read it. Their pins leave clk here and join the register tree once it
+# is built.
 set block [ord::get_db_block]
 set macro_pins {}
 foreach inst [$block getInsts] {
@@ -58,8 +59,8 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
 # SRAMs onto the register tree
 # Each bank hangs on the net one level above the leaf nearest its clock pin,
 # among the leaves that reach its own port through buffers only. It is then
-# clocked one buffer ahead of the flops around it, which gives hold at its
-# inputs and setup on its read path, the longest in the block.
+# clocked up to one buffer ahead of the flops around it (15 to 45 ps at the
+# slow corner), which eases hold at its inputs and setup on its read path.
 set leaves {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set net [[sta::sta_to_db_pin $pin] getNet]
@@ -112,8 +113,8 @@ repair_timing -setup -setup_margin 10 -verbose
 
 # Hold repair in both modes
 # Hold takes the HB delay cells, which the dont-use list bars with every
-# other weak cell. The chains are repaired in the shift mode, and whatever
-# is left in the functional mode. The margin is small, since routing
+# other weak cell. Most misses are in the functional mode, between pipeline
+# stages behind different clock gates. The margin is small, since routing
 # repairs hold again.
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 5 -verbose

@@ -111,7 +111,27 @@ puts "ECO: [dict size $reroute] nets to route again, $markers router markers bef
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_repair.rpt
 
 # Detailed route
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+# On a routed block the router can stop with DRT-1231 at a pin whose net was
+# not touched. That net loses its wires too, and the router runs again.
+set retries 0
+while 1 {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+        -droute_end_iter 64 -verbose 1} message]
+    set router_log [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    if {![regexp {Pin (\S+)/(\S+) does not have access point} $router_log -> inst_name pin_name]
+        || [incr retries] > 5} {
+        error $message
+    }
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "ECO: [$net getName] routed again after DRT-1231 at $inst_name/$pin_name"
+}
 if {![design_is_routed]} {
     error "unrouted nets after the ECO's detailed routing"
 }
