@@ -28,8 +28,11 @@ step() {
 }
 
 # The sign-off command's verdict: only SIGNOFF PASS is signed off, and OPEN
-# passes this step with every miss listed in signoff/pending.
-step signoff signoff run signoff/aulla_ftm.toml -D final="$final"
+# passes this step with every miss listed in signoff/pending. SIGNOFF_RECORD=1
+# writes the run's figures to runs/signoff.csv.
+record=()
+[ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
+step signoff signoff run signoff/aulla_ftm.toml -j "${SIGNOFF_CORES:-8}" -D final="$final" "${record[@]}"
 grep -E "^SIGNOFF " "$log_dir/signoff.log" | tail -n 1
 
 step xcheck make xcheck

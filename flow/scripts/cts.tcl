@@ -98,6 +98,9 @@ foreach {pin port} $macro_pins {
         [$nearest getName] [ord::dbu_to_microns $nearest_distance]]
 }
 
+# Gated branches to the ungated registers' mean arrival
+source $::env(PROJECT_ROOT)/flow/scripts/clock_balance.tcl
+
 # Tree legalization
 detailed_placement
 estimate_parasitics -placement
