@@ -23,7 +23,7 @@ ECO_SPEF := $(wildcard $(SIGNOFF_DIR)/parasitics/SS.spef $(SIGNOFF_DIR)/parasiti
 
 cts: place
 	$(STAGE) --name cts --inputs $(FLOW_DIR)/3_place.odb flow/config.mk $(MODE_SDCS) \
-	        flow/scripts/cts.tcl flow/scripts/clock_balance.tcl flow/scripts/corners.tcl \
+	        flow/scripts/cts.tcl flow/scripts/clock_balance.tcl flow/scripts/scan_order.tcl flow/scripts/corners.tcl \
 	    --outputs $(FLOW_DIR)/4_cts.odb -- \
 	    env $(SDC_ENV) $(call openroad_run,cts,$(STAGE_THREADS),4_cts)
 

@@ -1,13 +1,18 @@
-# Gated branches to the ungated registers' mean arrival
-# Sourced by cts.tcl once the tree is built and legalized, before repair.
+# Clock arrival fixes after the tree
+# Sourced by cts.tcl once the tree is built and the SRAMs hang on it, before
+# legalization and repair. Three steps, each with its result in
+# REPORTS_DIR/clock_balance.txt:
 #
-# The tree builder hangs the 78 clock gates of clk on a tree of their own,
-# in clusters up to 168 um wide, and builds each gate's branch apart. On the
-# first tree (run cts_1) the branches' mean arrivals at the slow corner lay
-# from 412 to 512 ps, against 466 ps for the ungated registers, and hold
-# repair then needed 6,962 buffers. Here a branch whose mean is early gets
-# buffers ahead of its gate, one chain per gate, until its mean is within
-# BALANCE_TOLERANCE of the ungated mean. Late branches are left as built.
+# 1. Early gated branches. The tree builder hangs the 78 clock gates of clk
+#    on a tree of their own, in clusters up to 168 um wide, and builds each
+#    gate's branch apart. On the first tree (run cts_1) the branches' mean
+#    arrivals at the slow corner lay from 412 to 512 ps, against 466 ps for
+#    the ungated registers. A branch whose mean is early gets buffers ahead
+#    of its gate until its mean is within balance_tolerance of the ungated
+#    mean. Late branches are left as built. This alone did not cut hold
+#    repair (run cts_2); the scan order of scan_order.tcl did.
+# 2. Late port registers, which sign-off holds within 50 ps of the mean.
+# 3. Register clock pins with a high slew.
 
 set balance_tolerance 8.0
 set balance_cell BUFx2_ASAP7_75t_$::env(PRIMARY_VT_TAG)
@@ -94,8 +99,7 @@ for {set round 1} {$round <= $balance_limit} {incr round} {
             continue
         }
         set inst [$block findInst $gate]
-        if {[ungated_port [[$inst findITerm CLK] getNet]] ne "clk"
-            && ![string match "clkbal_*" [[[$inst findITerm CLK] getNet] getName]]} {
+        if {[ungated_port [[$inst findITerm CLK] getNet]] ne "clk"} {
             continue
         }
         set mean [balance_mean $arrivals]
@@ -109,9 +113,13 @@ for {set round 1} {$round <= $balance_limit} {incr round} {
     foreach {inst mean} $early {
         lassign [$inst getLocation] x y
         set name [$inst getName]
+        set before [llength [$block getInsts]]
         insert_buffer -buffer_cell $balance_cell -load_pins [get_pins $name/CLK] \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
             -buffer_name clkbal_buf -net_name clkbal_net
+        if {[llength [$block getInsts]] != $before + 1} {
+            error "clock balance: no buffer inserted ahead of $name"
+        }
         incr inserted
         puts [format "Clock balance round %d: %s mean %.1f ps, one buffer more" $round $name $mean]
     }
@@ -131,3 +139,105 @@ dict for {gate arrivals} $branches {
 }
 close $report
 puts "Clock balance: $inserted buffers ahead of clock gates"
+
+# Late port registers
+# The registers that take a stream or bus input, or drive a stream or bus
+# output, must lie within 50 ps of the mean arrival. On the first routed
+# database 14 ungated pass-through registers lay up to 56 ps after it. A port
+# register later than the ungated mean plus late_window moves from its leaf
+# net to the net that drives the leaf buffer, one buffer earlier.
+set late_window 40.0
+set port_registers [concat \
+    [all_fanout -from [get_ports -quiet -filter "direction == input" {sw_* mac_* pass_* time_*}] \
+        -endpoints_only -only_cells] \
+    [all_fanin -to [get_ports -quiet -filter "direction == output" {sw_* mac_* pass_* time_*}] \
+        -startpoints_only -only_cells]]
+if {[llength $port_registers] == 0} {
+    error "clock balance: no port register found"
+}
+set moved_late 0
+foreach cell $port_registers {
+    set inst [sta::sta_to_db_inst $cell]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [[$inst getMaster] isBlock]
+        || [string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set pin [get_pins "[get_full_name $cell]/CLK"]
+    if {[get_property $pin arrival_max_rise] <= $target + $late_window} {
+        continue
+    }
+    set net [$clock_pin getNet]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+        continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect [[$driver findITerm A] getNet]
+    incr moved_late
+}
+estimate_parasitics -placement
+set latest 0.0
+foreach cell $port_registers {
+    set pin [get_pins -quiet "[get_full_name $cell]/CLK"]
+    if {$pin ne ""} {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+}
+puts [format "Clock balance: %d port registers one buffer earlier, latest port register %.1f ps" \
+    $moved_late $latest]
+set report [open $::env(REPORTS_DIR)/clock_balance.txt a]
+puts $report [format "port registers (%d) moved one buffer earlier: %d; latest now %.1f ps" \
+    [llength $port_registers] $moved_late $latest]
+close $report
+
+# Clock pins far from a shared buffer
+# The tree builder can let a buffer of an inner level drive a few registers
+# at its far end: on the first tree three such pins reached 82 ps of slew at
+# TT (limit 60 ps), about 100 ps at SS by the placement estimate. Each net
+# whose register clock pins exceed BALANCE_SLEW at SS gets a buffer at the
+# centre of those pins, which then drives them alone. SRAM clock pins, which
+# hang on the tree by cts.tcl, are left alone.
+set balance_slew 70.0
+set slow_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL" || [$db_pin getNet] eq "NULL" || [[[$db_pin getInst] getMaster] isBlock]} {
+        continue
+    }
+    if {[get_property $pin slew_max_rise] > $balance_slew} {
+        dict lappend slow_pins [[$db_pin getNet] getName] [list $db_pin $pin]
+    }
+}
+set split 0
+dict for {net_name pins} $slow_pins {
+    set x 0
+    set y 0
+    set loads {}
+    foreach entry $pins {
+        lassign $entry db_pin pin
+        lassign [$db_pin getAvgXY] found pin_x pin_y
+        set x [expr {$x + $pin_x}]
+        set y [expr {$y + $pin_y}]
+        lappend loads $pin
+    }
+    set x [ord::dbu_to_microns [expr {$x / [llength $pins]}]]
+    set y [ord::dbu_to_microns [expr {$y / [llength $pins]}]]
+    set before [llength [$block getInsts]]
+    insert_buffer -buffer_cell $clock_buffer -load_pins $loads -location [list $x $y] \
+        -buffer_name clkslew_buf -net_name clkslew_net
+    if {[llength [$block getInsts]] != $before + 1} {
+        error "clock slew: no buffer inserted on $net_name"
+    }
+    incr split
+    puts [format "Clock slew: %d pins of %s onto a buffer at (%.1f, %.1f)" [llength $pins] $net_name $x $y]
+}
+estimate_parasitics -placement
+set report [open $::env(REPORTS_DIR)/clock_balance.txt a]
+puts $report "nets split for clock-pin slew over $balance_slew ps at SS: $split"
+close $report

@@ -101,6 +101,9 @@ foreach {pin port} $macro_pins {
 # Gated branches to the ungated registers' mean arrival
 source $::env(PROJECT_ROOT)/flow/scripts/clock_balance.tcl
 
+# Scan chains in clock-leaf order
+source $::env(PROJECT_ROOT)/flow/scripts/scan_order.tcl
+
 # Tree legalization
 detailed_placement
 estimate_parasitics -placement

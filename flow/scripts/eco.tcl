@@ -110,6 +110,15 @@ foreach name [dict keys $reroute] {
 puts "ECO: [dict size $reroute] nets to route again, $markers router markers before"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_repair.rpt
 
+# Nothing to route
+# The router would still take a pass over the whole block, about as long as
+# the first pass of the route stage.
+if {[dict size $reroute] == 0} {
+    puts "ECO: no net changed, no detailed routing"
+    write_db $::env(RESULTS_DIR)/5_eco.odb
+    exit
+}
+
 # Detailed route
 # On a routed block the router can stop with DRT-1231 at a pin whose net was
 # not touched. That net loses its wires too, and the router runs again.

@@ -15,21 +15,27 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 
 # Design rules on global-route parasitics
+# The slew margin covers the step to extracted wires: on the first routed
+# database 25 pins, all inputs of output buffers on long bus nets, came out
+# up to 17% over the 320 ps limit at SS (run signoff_2).
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
 # Timing repair in both modes
+# Margins of 15 ps: with 10 ps, detailed routing left -3.0 ps of setup and
+# -11.6 ps of hold at sign-off (run signoff_2), and each ECO round costs a
+# detailed route over the whole block.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
 read_mode shift
-repair_timing -setup -setup_margin 10 -verbose
+repair_timing -setup -setup_margin 15 -verbose
 unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin 15 -verbose
 read_mode func
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin 15 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
