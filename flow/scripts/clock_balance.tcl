@@ -147,23 +147,70 @@ puts "Clock balance: $inserted buffers ahead of clock gates"
 # register later than the ungated mean plus late_window moves from its leaf
 # net to the net that drives the leaf buffer, one buffer earlier.
 set late_window 40.0
-set port_registers [concat \
-    [all_fanout -from [get_ports -quiet -filter "direction == input" {sw_* mac_* pass_* time_*}] \
-        -endpoints_only -only_cells] \
-    [all_fanin -to [get_ports -quiet -filter "direction == output" {sw_* mac_* pass_* time_*}] \
-        -startpoints_only -only_cells]]
+# Port registers: a stream or bus input reaches their D through buffers and
+# inverters only, or their output reaches a stream or bus output so.
+proc balance_port_registers {block} {
+    set found {}
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^(sw_|mac_|pass_|time_)} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        if {[$bterm getIoType] eq "INPUT"} {
+            set stack [list [$bterm getNet]]
+            while {[llength $stack] > 0} {
+                set net [lindex $stack end]
+                set stack [lrange $stack 0 end-1]
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        continue
+                    }
+                    set inst [$iterm getInst]
+                    set master [[$inst getMaster] getName]
+                    if {[regexp {^(BUF|INV)} $master]} {
+                        lappend stack [[$inst findITerm Y] getNet]
+                    } elseif {[$inst findITerm CLK] ne "NULL" && [[$iterm getMTerm] getName] eq "D"} {
+                        dict set found [$inst getName] $inst
+                    }
+                }
+            }
+        } else {
+            set net [$bterm getNet]
+            while {$net ne "NULL"} {
+                set driver NULL
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set driver [$iterm getInst]
+                    }
+                }
+                if {$driver eq "NULL"} {
+                    break
+                }
+                set master [[$driver getMaster] getName]
+                if {[regexp {^(BUF|INV)} $master]} {
+                    set net [[$driver findITerm A] getNet]
+                } else {
+                    if {[$driver findITerm CLK] ne "NULL"} {
+                        dict set found [$driver getName] $driver
+                    }
+                    break
+                }
+            }
+        }
+    }
+    return [dict values $found]
+}
+set port_registers [balance_port_registers $block]
 if {[llength $port_registers] == 0} {
     error "clock balance: no port register found"
 }
 set moved_late 0
-foreach cell $port_registers {
-    set inst [sta::sta_to_db_inst $cell]
+foreach inst $port_registers {
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL" || [[$inst getMaster] isBlock]
         || [string match ICG* [[$inst getMaster] getName]]} {
         continue
     }
-    set pin [get_pins "[get_full_name $cell]/CLK"]
+    set pin [get_pins "[$inst getName]/CLK"]
     if {[get_property $pin arrival_max_rise] <= $target + $late_window} {
         continue
     }
@@ -183,11 +230,9 @@ foreach cell $port_registers {
 }
 estimate_parasitics -placement
 set latest 0.0
-foreach cell $port_registers {
-    set pin [get_pins -quiet "[get_full_name $cell]/CLK"]
-    if {$pin ne ""} {
-        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
-    }
+foreach inst $port_registers {
+    set pin [get_pins "[$inst getName]/CLK"]
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
 }
 puts [format "Clock balance: %d port registers one buffer earlier, latest port register %.1f ps" \
     $moved_late $latest]

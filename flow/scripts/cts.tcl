@@ -58,9 +58,13 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
 
 # SRAMs onto the register tree
 # Each bank hangs on the net one level above the leaf nearest its clock pin,
-# among the leaves that reach its own port through buffers only. It is then
-# clocked up to one buffer ahead of the flops around it (15 to 45 ps at the
-# slow corner), which eases hold at its inputs and setup on its read path.
+# among the leaves that reach its own port through buffers only, through a
+# clock buffer of its own beside the pin. It is then clocked about one buffer
+# ahead of the flops around it, which eases hold at its inputs and setup on
+# its read path. Without its own buffer, its 25 fF pin and the wire to it
+# slowed the shared net: three banks on one net gave 169 ps of slew at their
+# pins and made the flops below that net the latest in the block, up to
+# 48 ps after the mean (run cts_3).
 set leaves {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set net [[sta::sta_to_db_pin $pin] getNet]
@@ -94,8 +98,15 @@ foreach {pin port} $macro_pins {
         error "no leaf of $port for [[$pin getInst] getName]"
     }
     $pin connect $nearest
-    puts [format "SRAM clock: %s on %s, %.1f um from the nearest leaf" [[$pin getInst] getName] \
-        [$nearest getName] [ord::dbu_to_microns $nearest_distance]]
+    set before [llength [$block getInsts]]
+    insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins "[[$pin getInst] getName]/clk"] \
+        -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+        -buffer_name sram_clkbuf -net_name sram_clknet
+    if {[llength [$block getInsts]] != $before + 1} {
+        error "no clock buffer inserted for [[$pin getInst] getName]"
+    }
+    puts [format "SRAM clock: %s on %s through its own buffer, %.1f um from the nearest leaf" \
+        [[$pin getInst] getName] [$nearest getName] [ord::dbu_to_microns $nearest_distance]]
 }
 
 # Gated branches to the ungated registers' mean arrival
