@@ -73,11 +73,30 @@ one or two buffers higher put the egress input branches 24 to 31 ps before the m
 the hold need only moved to the next stage: 4,850 failing endpoints and 4,680 buffers,
 more than run ``cts_3``. The step was taken out again.
 
-What the flow keeps
--------------------
+Run cts_5: the flow as committed
+--------------------------------
 
-Commit ``7cf0e22``: the early-branch step, the scan order, port registers later than the
-ungated mean plus 40 ps moved one buffer earlier, and register clock pins over 70 ps of
-slew at SS split onto a buffer of their own (three pins on this placement, from the egress
-stage gates; these reached 82 ps at TT in run ``signoff_2``). The route stage now repairs
-with 15 ps of setup and hold margin and a 20% slew margin.
+Commit ``a07ed43`` keeps the early-branch step and the scan order, moves port registers
+later than the ungated mean plus 40 ps one buffer earlier, gives register clock pins over
+70 ps of slew at SS a buffer of their own (three pins from the egress stage gates, which
+reached 82 ps at TT in run ``signoff_2``), and hangs each SRAM on the register tree
+through a clock buffer of its own. Three banks on one net had given 169 ps of slew at
+their pins and made the flops below that net the latest in the block.
+
+With the banks buffered, the ungated mean fell from 466 to 458 ps, 18 buffers went ahead
+of early gates, no port register was late enough to move, and the latest port register
+was at 493 ps, 35 ps after the mean. Hold repair added 3,963 buffers (163 in the shift
+mode, 3,800 in the functional mode), against 6,962 on the first tree. After repair:
+
+================  ==========  ==========
+Mode and corner   setup WNS   hold WNS
+================  ==========  ==========
+func, slow        +13.5 ps    +6.9 ps
+func, fast        +254.2 ps   +4.6 ps
+shift, slow       +163.1 ps   +5.1 ps
+shift, fast       +512.9 ps   +5.5 ps
+================  ==========  ==========
+
+Design area 19,993 um2 (52% of the core). The route stage now repairs with 15 ps of setup
+and hold margin and a 20% slew margin, since 10 ps left misses after detailed routing in
+run ``signoff_2``.

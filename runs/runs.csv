@@ -10,3 +10,7 @@ signoff_1,droute (stopped),,,,,,,clean clone of 772148b; stopped at detailed rou
 logic_1,cts (logic checks),,,,,,,gatesim and crossings pass; equiv and rtl fail on the scan_out[0] tie net
 logic_2,place (logic checks),,,,,,,structure equiv rtl crossings pass with the tie net renamed
 signoff_2,final (sign-off),-0.003,-0.003,-0.0116,0,0,,whole run on 6_final: routing drc lvs ir grid power pass; slack slew and tie-net misses
+cts_2,cts (hold repair stopped),,,,,,,early gated branches delayed to the ungated mean: 6948 hold buffers; 3314 of 6138 fast-corner hold endpoints were scan inputs
+cts_3,cts,0.0106,0.000,0.0035,,,20017,chains reordered by clock leaf: 4218 hold buffers
+cts_4,cts,,,,,,,input branches one buffer earlier: 4680 hold buffers; dropped
+cts_5,cts,0.0135,0.000,0.0046,,,19993,each SRAM on its own clock buffer: 3963 hold buffers; latest port register 35 ps after the mean
