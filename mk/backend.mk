@@ -19,7 +19,7 @@ gds_stream = $(PYTHON_EXE) flow/scripts/gds.py --platform $(PLATFORM_LAYOUT) --t
 # Sign-off's extraction, when a run has left one
 ECO_SPEF := $(wildcard $(SIGNOFF_DIR)/parasitics/SS.spef $(SIGNOFF_DIR)/parasitics/FF.spef)
 
-.PHONY: cts route finish gds eco views
+.PHONY: cts route finish gds eco views pictures
 
 cts: place
 	$(STAGE) --name cts --inputs $(FLOW_DIR)/3_place.odb flow/config.mk $(MODE_SDCS) \
@@ -79,3 +79,16 @@ views: gds
 	for suffix in v sdc spef gds; do \
 	    cp $(FLOW_DIR)/$(VIEW_SOURCE).$$suffix $(VIEWS_DIR)/$(DESIGN).$$suffix; \
 	done
+
+# Layout picture and routing congestion map of a database, for runs/
+PICTURE_SOURCE ?= 6_final
+pictures:
+	[ -f $(FLOW_DIR)/$(PICTURE_SOURCE).odb ] || { echo "pictures: $(FLOW_DIR)/$(PICTURE_SOURCE).odb is missing"; exit 1; }
+	env QT_QPA_PLATFORM=offscreen PICTURE_DB=$(FLOW_DIR)/$(PICTURE_SOURCE).odb \
+	    PICTURE_PNG=$(REPORT_DIR)/$(PICTURE_SOURCE).png \
+	    $(call openroad_run,picture,$(STAGE_THREADS),picture_$(PICTURE_SOURCE))
+	env QT_QPA_PLATFORM=offscreen PICTURE_DB=$(FLOW_DIR)/$(PICTURE_SOURCE).odb \
+	    PICTURE_PNG=$(REPORT_DIR)/$(PICTURE_SOURCE)_congestion.png \
+	    PICTURE_REPORT=$(REPORT_DIR)/$(PICTURE_SOURCE)_congestion.rpt \
+	    $(call openroad_run,congestion_map,$(STAGE_THREADS),congestion_$(PICTURE_SOURCE))
+	[ -s $(REPORT_DIR)/$(PICTURE_SOURCE).png ] && [ -s $(REPORT_DIR)/$(PICTURE_SOURCE)_congestion.png ]

@@ -42,6 +42,8 @@ step utilization make utilization UTILIZATION_DB="$final_db"
 step ir-map python3 scripts/ir_map.py "$final_db" --power-table build/signoff/aulla_ftm/power/instances.tsv \
     --scale 1.25 --out build/ir
 
+step pictures make pictures PICTURE_SOURCE="$final"
+
 [ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
