@@ -14,3 +14,4 @@ cts_2,cts (hold repair stopped),,,,,,,early gated branches delayed to the ungate
 cts_3,cts,0.0106,0.000,0.0035,,,20017,chains reordered by clock leaf: 4218 hold buffers
 cts_4,cts,,,,,,,input branches one buffer earlier: 4680 hold buffers; dropped
 cts_5,cts,0.0135,0.000,0.0046,,,19993,each SRAM on its own clock buffer: 3963 hold buffers; latest port register 35 ps after the mean
+eco_1,eco (stopped),-0.003,-0.003,-0.0066,,2357,,ECO on the signoff_2 database: 24 slew buffers + 50 hold buffers; 1501 nets rerouted; first router pass 75 min on 4 threads; stopped for memory
