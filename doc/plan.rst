@@ -238,7 +238,9 @@ Test
 
 Every flop is a scan flop (ASAP7 ``SDFHx1``, which has only QN). The chains are stitched by
 placement into sixteen chains, fifteen on ``clk`` and one on ``hclk``, and no chain ends on
-a synchronizer's first stage. ``scan_en`` opens every clock gate and ``test_mode`` bypasses
+a synchronizer's first stage. Once the clock tree is built, the middle of each chain is
+put in clock-leaf order, so that neighbours on a chain mostly share their clock path; this
+cut the hold buffers of the tree by about 40% (run ``cts_3``). ``scan_en`` opens every clock gate and ``test_mode`` bypasses
 the reset synchronizers. Each stream stage, each engine register and each AHB register
 group has a clock gate. The pass-through registers have none because the bus has no valid
 bit.
