@@ -82,12 +82,13 @@ views: gds
 
 # Layout picture and routing congestion map of a database, for runs/
 PICTURE_SOURCE ?= 6_final
+PICTURE_RESOLUTION ?= 0.3
 pictures:
 	[ -f $(FLOW_DIR)/$(PICTURE_SOURCE).odb ] || { echo "pictures: $(FLOW_DIR)/$(PICTURE_SOURCE).odb is missing"; exit 1; }
-	env QT_QPA_PLATFORM=offscreen PICTURE_DB=$(FLOW_DIR)/$(PICTURE_SOURCE).odb \
+	env QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PICTURE_DB=$(FLOW_DIR)/$(PICTURE_SOURCE).odb \
 	    PICTURE_PNG=$(REPORT_DIR)/$(PICTURE_SOURCE).png \
 	    $(call openroad_run,picture,$(STAGE_THREADS),picture_$(PICTURE_SOURCE))
-	env QT_QPA_PLATFORM=offscreen PICTURE_DB=$(FLOW_DIR)/$(PICTURE_SOURCE).odb \
+	env QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PICTURE_DB=$(FLOW_DIR)/$(PICTURE_SOURCE).odb \
 	    PICTURE_PNG=$(REPORT_DIR)/$(PICTURE_SOURCE)_congestion.png \
 	    PICTURE_REPORT=$(REPORT_DIR)/$(PICTURE_SOURCE)_congestion.rpt \
 	    $(call openroad_run,congestion_map,$(STAGE_THREADS),congestion_$(PICTURE_SOURCE))

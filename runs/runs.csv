@@ -16,3 +16,4 @@ cts_4,cts,,,,,,,input branches one buffer earlier: 4680 hold buffers; dropped
 cts_5,cts,0.0135,0.000,0.0046,,,19993,each SRAM on its own clock buffer: 3963 hold buffers; latest port register 35 ps after the mean
 eco_1,eco (stopped),-0.003,-0.003,-0.0066,,2357,,ECO on the signoff_2 database: 24 slew buffers + 50 hold buffers; 1501 nets rerouted; first router pass 75 min on 4 threads; stopped for memory
 logic_3,cts (logic checks),,,,,,,structure equiv rtl crossings pass on the tree of cts_5 with the chains in leaf order; the scan-shift check passes all 16 chains
+signoff_3,final (sign-off),-0.0009,-0.0009,-0.0084,0,0,20625,clean make signoff of a07ed43 to GDS (route 2 h 30 min; 9864 hold cells); whole sign-off of 6_final: 24 pass; open slack clocks electrical; record failed on a stale pending row; ECO round still routing at the stop

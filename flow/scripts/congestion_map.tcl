@@ -3,6 +3,8 @@
 # adjustments, since the database keeps no global-route usage, and the
 # router's congestion heat map is saved as a picture.
 read_db $::env(PICTURE_DB)
+# um per pixel
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.3}]
 source $::env(PROJECT_ROOT)/flow/scripts/route_layers.tcl
 global_route -congestion_iterations 50 -congestion_report_file $::env(PICTURE_REPORT)
 
@@ -14,5 +16,5 @@ gui::show "
     gui::set_display_controls {Heat Maps/Routing Congestion} visible true
     gui::set_heatmap Routing ShowLegend 1
     gui::fit
-    save_image -resolution 0.3 $::env(PICTURE_PNG)
+    save_image -resolution $resolution $::env(PICTURE_PNG)
 " false

@@ -1,5 +1,7 @@
 # Layout picture of a database
 read_db $::env(PICTURE_DB)
+# um per pixel
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.3}]
 
 gui::show "
     gui::set_display_controls * visible false
@@ -12,5 +14,5 @@ gui::show "
     gui::set_display_controls Instances/* visible true
     gui::set_display_controls Instances/Physical/* visible false
     gui::fit
-    save_image -resolution 0.3 $::env(PICTURE_PNG)
+    save_image -resolution $resolution $::env(PICTURE_PNG)
 " false

@@ -8,35 +8,41 @@ delay, and per-group delay histograms, in twelve SRAM macros. A 576-bit bus of t
 neighbouring slice crosses it through two register stages, and a 32-bit AHB-Lite port on
 its own clock configures it and reads the counters. It is built flat in ASAP7 at 1.0 GHz.
 
-<img src="runs/route_1.png" width="160" alt="Routed layout with the power straps over two bank rows of six macros">
+<img src="runs/signoff_3.png" width="160" alt="Routed layout: the pass-through bus on M7 over two bank rows of six macros">
 
-The picture is the routed design of run `route_1` (south at the bottom; the twelve SRAMs
-in two rows under the M5 to M7 straps, the four stream pipelines between them).
+The picture is the routed design of run `signoff_3` (south at the bottom; the twelve SRAMs
+in two rows of six, the 576-bit pass-through bus running north over them on M7).
 
 ## Targets and results
 
-Not signed off. The first routed database was judged by the whole `signoff` run
-(`runs/signoff_2.rst`): routing, DRC, LVS, the grid, power and IR drop pass, and what is
-left is a few picoseconds of setup and hold, 25 slew misses, 14 port registers up to
-56 ps from the mean clock arrival, and a tie net that the scan stitching has since
-stopped leaving behind. The workload's power is 83.5 mW, SRAM figures included. The RTL
-is frozen at commit `772148b`, and the routed database was built from that commit's
-scripts with the earlier scan stitching.
+Not signed off. One `make signoff` from a clean clone of commit `a07ed43` reached GDS,
+and the whole `signoff` configuration judged its routed database in both modes at SS,
+TT and FF (run `signoff_3`, `runs/signoff_3.rst`): `SIGNOFF FAIL`, with 24 checks
+passed, three open (slack, clocks, electrical) and `record` failed on a pending row that
+the same run made stale. The ECO round that should mend the open items was still in its
+detailed route when the session's time ran out. The figures below are from that run
+unless the row names another: the flow ran the scripts of commit `a07ed43`, and the
+sign-off step those of `bac89b8`, which changed no stage input. The RTL is frozen at
+`772148b`. The congestion map, the worst paths and the IR map of the run are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | -3.0 ps setup slack on one endpoint | `signoff_2` |
-| Hold at FF | met | -11.0 ps on 18 stream-input endpoints (-11.6 ps at SS) | `signoff_2` |
-| Fabric clock | 250 MHz | met | `signoff_2` |
-| Scan shift | 100 MHz | met at SS and FF | `signoff_2` |
-| Sustained updates per path | 1 every 2 cycles | 2.000 cycles per update | bench `test=workload` |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | -0.9 ps setup slack on one clock-gate enable; all other endpoints met | `signoff_3` |
+| Hold at every corner | met | -8.4 ps at SS (5 endpoints), -2.9 ps at TT (6), -5.9 ps at FF (13), mostly MAC-side stream inputs | `signoff_3` |
+| Fabric clock | 250 MHz | met | `signoff_3` |
+| Scan shift | 100 MHz | setup met at every corner; hold as in the row above | `signoff_3` |
+| Port registers against the mean clock arrival | within 50 ps | met | `signoff_3` |
+| Clock-pin slew at TT | at most 60 ps | 1 of 10,939 pins at 71.4 ps | `signoff_3` |
+| Signal slew | at most 0.32 ns | 20 pins over at SS (worst 0.385 ns), 2 at TT | `signoff_3` |
+| Sustained updates per path | 1 every 2 cycles | 2.000 cycles per update | `signoff_3` (bench `test=workload`) |
 | Instances | about 48,000 | 35,735 after synthesis at `STAGES` 8 | `synth_8` |
-| Utilization at RTL freeze | 48% | 48.5% at floorplan, after the scan swap | `place_3` |
-| SLVT share | at most 25% of instances | 4.0% of standard cells in the placed design | `make slvt-share` on `place_3` |
-| Static IR drop per rail at 1.25 x peak | at most 3% (2.4% at peak) | 1.50% VDD, 1.16% VSS at the workload's peak (estimate: SRAM power is a fixed figure) | `signoff_2` |
-| Signal layers | M1 to M7 | routed on M2 to M7, no marker | `signoff_2` |
-| DRC, LVS | clean | clean (DRC on 84 of 416 windows; LVS traces pins, the kit has no device deck) | `signoff_2` |
-| Scan | every flop | 16 chains (15 of 721 to 722 flops on `clk`, 111 on `hclk`), all shift correctly | `make scan-shift` on `signoff_1` |
+| Utilization at RTL freeze | 48% | 48.5% at floorplan after the scan swap, 53.2% routed | `make utilization` in `signoff_3` |
+| SLVT share | at most 25% of instances | 3.1% of standard cells (1,603 of 51,340) | `make slvt-share` in `signoff_3` |
+| Static IR drop per rail | at most 3% at 1.25 x peak (2.4% at peak) | 1.51% VDD, 1.17% VSS at the workload's peak (estimate: SRAM power is a fixed figure) | `signoff_3` |
+| Power, workload | none | 84.1 mW, SRAM figures included | `signoff_3` |
+| Signal layers | M1 to M7 | routed on M2 to M7, no router marker | `signoff_3` |
+| DRC, LVS | clean | clean (DRC on 84 of 416 windows; LVS traces pins, the kit has no device deck) | `signoff_3` |
+| Scan | every flop | 16 chains (15 of 721 to 722 flops on `clk`, 111 on `hclk`), all shift correctly | `make scan-shift` in `signoff_3` |
 
 The bench passes all eleven runs on the RTL and on both netlists. Coverage is 100% of
 lines and branches, and mutants are caught 30 of 30 over all modules and 19 of 20 in
@@ -49,20 +55,29 @@ Closed:
 - Full RTL at `STAGES` 8, frozen; self-checking bench of eleven runs; two Murphi models
   (`make model`).
 - Constraints for `func` and `shift`, sign-off configuration, the flow to GDS, CI.
-- The project's own checks (`make xcheck scan-shift slvt-share utilization`), each shown
-  to fail on a damaged input.
+- The project's own checks (`make xcheck scan-shift slvt-share utilization`, the IR map),
+  each shown to fail on a damaged input.
+- The first full pass: one `make signoff` from a clean clone reached GDS, and the whole
+  sign-off ran on its routed database in both modes at every corner (`signoff_3`; the
+  sign-off step ran beside the make's ECO round, see below).
+- The clock tree: the scan chains follow the clock leaves after the tree, early gated
+  branches are delayed to the ungated mean, each SRAM has its own clock buffer; hold
+  buffers of the tree fell from 6,962 to 3,963 and the port-skew limit is met
+  (`runs/cts_2.rst`).
 
 Open (each stands in `signoff/pending` with its figure):
-- Setup (-3.0 ps) and hold (-11.6 ps) on a few endpoints, and 25 slew misses: the ECO
-  round of `make eco` was started on the routed database but had not finished.
-- Port registers up to 56 ps from the mean clock arrival (limit 50 ps) and three clock
-  pins at 82 ps of slew (limit 60 ps).
-- The `scan_out[0]` tie net in the routed database, which fails structure, equivalence
-  and the RTL comparison there; the stitching is mended, and a new route is needed.
-- The clock tree needed 6,962 hold buffers for 117 ps of skew, which made detailed
-  routing take 1 h 56 min (`runs/cts_1.rst`, `runs/route_1.rst`). The tree should balance
-  the port registers to the mean arrival and the chains should follow the gated branches.
-- A whole `make signoff` from a clean checkout has not yet run to its end.
+- Setup (-0.9 ps, one endpoint) and hold (down to -8.4 ps, 5 to 13 endpoints a corner).
+  The hold misses are MAC-side stream inputs, as in `signoff_2`; why the flow times them
+  some 10 ps better than sign-off is not yet found.
+- 20 slew misses at SS on long nets to `pass_out` buffers and scan inputs.
+- One clock pin at 71.4 ps of slew at TT.
+- The ECO round (`make eco`) repairs these on the routed database, but its detailed route
+  covers the whole block: 75 minutes for the first pass on four threads (`runs/eco_1.rst`),
+  and it did not finish within `signoff_3`'s session. No ECO database has been judged.
+- The route stage's 15 ps hold margin added 5,901 hold buffers, so the routed block holds
+  9,864 hold cells, more than the first route's 8,800; detailed routing took 1 h 25 min.
+- `make signoff` took about 2 h 45 min to GDS; with the ECO round and sign-off it does not
+  fit one session yet.
 
 ## Using the repository
 
@@ -79,6 +94,7 @@ model` also needs Debian's `rumur`.
 | `make model` | The two Murphi models |
 | `make place` | Synthesis, floorplan, scan, power grid and placement |
 | `make signoff` | Every stage to GDS with the ECO round, then `signoff` and the project's own checks |
+| `make pictures` | Layout picture and routing congestion map of `PICTURE_SOURCE` (default `6_final`) |
 
 `build/` holds every generated file and is never committed. A stage is redone only when
 the content of its inputs changes.
