@@ -107,5 +107,19 @@ these inputs differs from sign-off's by some 10 ps was not found in this session
 candidate, not checked, is the reference register that the mean-arrival procedure picks in
 a session with both corners loaded.
 
-The project's own checks on ``6_final`` in the same run: xcheck, scan-shift (all 16
-chains), slvt-share and utilization pass.
+The project's own checks on ``6_final`` in the same run (``build/signoff_all``) pass:
+
+- xcheck: 90 control outputs known in all 677 cycles from 8 cycles after both resets;
+- scan-shift: 16 chains of 111 to 722 flops (10,939 in all), 0 problems;
+- slvt-share: SLVT 3.1% (1,603 of 51,340 standard cells), LVT 36.9%, RVT 60.0%;
+- utilization: 48.5% at floorplan, 53.2% placed and routed;
+- IR map at 1.25 times the workload's power (105.2 mW, an estimate since the SRAM power
+  is a fixed figure): worst 13.16 mV (1.88%) on VDD and 10.16 mV (1.45%) on VSS,
+  against 3%, both at ``u_port1.u_seq_bank1`` and ``u_port0.u_seq_bank1`` on the west
+  bank columns (``runs/signoff_3_ir_vdd.png`` and ``runs/signoff_3_ir_vss.png``, darker
+  red for more drop, macros in grey);
+- pictures: ``runs/signoff_3.png`` (layout) and ``runs/signoff_3_congestion.png`` (the
+  global router's congestion, no overflow; macros show full).
+
+The step tally of that script is 6 passed, 1 failed, the failure being the sign-off
+verdict above.
