@@ -17,3 +17,4 @@ cts_5,cts,0.0135,0.000,0.0046,,,19993,each SRAM on its own clock buffer: 3963 ho
 eco_1,eco (stopped),-0.003,-0.003,-0.0066,,2357,,ECO on the signoff_2 database: 24 slew buffers + 50 hold buffers; 1501 nets rerouted; first router pass 75 min on 4 threads; stopped for memory
 logic_3,cts (logic checks),,,,,,,structure equiv rtl crossings pass on the tree of cts_5 with the chains in leaf order; the scan-shift check passes all 16 chains
 signoff_3,final (sign-off),-0.0009,-0.0009,-0.0084,0,0,20625,clean make signoff of a07ed43 to GDS (route 2 h 30 min; 9864 hold cells); whole sign-off of 6_final: 24 pass; open slack clocks electrical; record failed on a stale pending row; ECO round still routing at the stop
+holdgap_1,final (analysis),,,,,,,6_final of signoff_3 with the SDC read before the SPEF (fast corner): u_port0.u_ingress.input_data[5] hold +18.5 ps against -5.9 ps at sign-off; the input-delay reference register is 24 ps later

@@ -102,10 +102,15 @@ The worst hold path (``runs/signoff_3_paths.txt``): the input delay counts from 
 register at the mean arrival, clocked at 380 ps at SS with the early derate, while the
 ingress input register is clocked at 443 ps with the late one, and the data has only its
 input buffer. The route stage repaired hold to a 15 ps margin on global-route parasitics,
-and the flow's own timing of ``6_final`` showed at worst -1.7 ps; why the flow's view of
-these inputs differs from sign-off's by some 10 ps was not found in this session. One
-candidate, not checked, is the reference register that the mean-arrival procedure picks in
-a session with both corners loaded.
+and the flow's own timing of ``6_final`` showed at worst -1.7 ps; a session of the flow's kind
+(fast corner alone, the SDC read and then ``6_final.spef``) times
+``u_port0.u_ingress.input_data[5]`` at +18.5 ps where sign-off reads -5.9 ps at FF. The
+capture clock is the same in both (244.1 ps); the difference is the register that the
+input delay counts from, ``u_bridge.op_addr[0]`` at 243.6 ps in the flow's session
+against ``u_port0.u_ingress.out_tdata[110]`` at 219.2 ps in sign-off's. The mean arrival
+is taken when the SDC is read, and the flow reads it before any parasitics exist, so the
+flow repairs input hold against a later reference. Reading the SDC again after the
+parasitics, in the route and ECO stages, is the fix to try next; it was not run here.
 
 The project's own checks on ``6_final`` in the same run (``build/signoff_all``) pass:
 

@@ -67,8 +67,11 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 - Setup (-0.9 ps, one endpoint) and hold (down to -8.4 ps, 5 to 13 endpoints a corner).
-  The hold misses are MAC-side stream inputs, as in `signoff_2`; why the flow times them
-  some 10 ps better than sign-off is not yet found.
+  The hold misses are MAC-side stream inputs, as in `signoff_2`. The flow reads the SDC,
+  and so takes the mean clock arrival that input delays count from, before any parasitics
+  exist; in a session of that kind the reference register is 24 ps later than sign-off's
+  at FF. Reading the SDC again after the parasitics in the route and ECO stages is the
+  next fix to try.
 - 20 slew misses at SS on long nets to `pass_out` buffers and scan inputs.
 - One clock pin at 71.4 ps of slew at TT.
 - The ECO round (`make eco`) repairs these on the routed database, but its detailed route
