@@ -53,12 +53,18 @@ gds: finish
 eco: gds
 	$(STAGE) --name eco --inputs $(addprefix $(FLOW_DIR)/6_final.,odb spef) \
 	        $(REPORT_DIR)/5_route_drc.rpt $(ECO_SPEF) flow/config.mk $(MODE_SDCS) \
-	        flow/scripts/eco.tcl flow/scripts/finish.tcl flow/scripts/gds.py \
-	        flow/scripts/route_layers.tcl flow/scripts/corners.tcl \
+	        flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/finish.tcl \
+	        flow/scripts/gds.py flow/scripts/route_layers.tcl flow/scripts/corners.tcl \
 	        $(PLATFORM_LAYOUT) \
 	    --outputs $(addprefix $(FLOW_DIR)/6_eco.,odb def v sdc spef gds) -- \
-	    sh -c "env $(SDC_ENV) SIGNOFF_DIR=$(SIGNOFF_DIR) \
+	    sh -c "rm -f $(FLOW_DIR)/5_eco.odb $(FLOW_DIR)/5_eco_placed.odb && \
+	           env $(SDC_ENV) SIGNOFF_DIR=$(SIGNOFF_DIR) \
 	               $(call openroad_run,eco,$(ROUTE_THREADS),5_eco) && \
+	           for attempt in 1 2 3 4; do \
+	               rm -f $(FLOW_DIR)/5_eco_retry; \
+	               $(call openroad_run,eco_route,$(ROUTE_THREADS),5_eco_route) && break; \
+	               [ -f $(FLOW_DIR)/5_eco_retry ] || exit 1; \
+	           done && [ -f $(FLOW_DIR)/5_eco.odb ] && \
 	           env $(SDC_ENV) FINISH_INPUT=5_eco FINISH_OUTPUT=6_eco \
 	               $(call openroad_run,finish,$(STAGE_THREADS),6_eco) && \
 	           $(call gds_stream,6_eco)"

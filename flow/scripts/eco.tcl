@@ -62,8 +62,9 @@ foreach inst [$block getInsts] {
     }
 }
 # Margins of 3 ps: the parasitics are sign-off's own, and only the nets that
-# repair changes carry estimates.
-repair_design
+# repair changes carry estimates. The slew margin of 10% covers the step from
+# placement estimates to routed wires on the nets that repair buffers.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 3 -verbose
 read_mode shift
 repair_timing -setup -setup_margin 3 -verbose
@@ -71,18 +72,33 @@ unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 3 -verbose
 read_mode func
 repair_timing -hold -hold_margin 3 -verbose
+# New and resized cells keep one site free on each side, so that they leave
+# the pin access of the cells beside them as it was: in run signoff_4's round
+# the router stopped with DRT-1231 at the scan-enable pin of an unchanged
+# flop 20 minutes in.
 set locked {}
-dict for {name master} $masters_before {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_before $name]
+        && [[$inst getMaster] getName] eq [dict get $masters_before $name]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend changed $inst
     }
 }
+foreach inst $changed {
+    dpl::set_padding_inst $inst 1 1
+}
 detailed_placement
+foreach inst $changed {
+    dpl::set_padding_inst $inst 0 0
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+puts "ECO: [llength $changed] new or resized cells legalized, [llength $locked] locked"
 check_placement -verbose
 
 # Nets to route again
@@ -116,42 +132,8 @@ foreach name [dict keys $reroute] {
 puts "ECO: [dict size $reroute] nets to route again, $markers router markers before"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_repair.rpt
 
-# Nothing to route
-# The router would still take a pass over the whole block, about as long as
-# the first pass of the route stage.
-if {[dict size $reroute] == 0} {
-    puts "ECO: no net changed, no detailed routing"
-    write_db $::env(RESULTS_DIR)/5_eco.odb
-    exit
-}
-
-# Detailed route
-# On a routed block the router can stop with DRT-1231 at a pin whose net was
-# not touched. That net loses its wires too, and the router runs again.
-set retries 0
-while 1 {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-        -droute_end_iter 64 -verbose 1} message]
-    set router_log [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    if {![regexp {Pin (\S+)/(\S+) does not have access point} $router_log -> inst_name pin_name]
-        || [incr retries] > 5} {
-        error $message
-    }
-    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    puts "ECO: [$net getName] routed again after DRT-1231 at $inst_name/$pin_name"
-}
-if {![design_is_routed]} {
-    error "unrouted nets after the ECO's detailed routing"
-}
-set drc_report [open $::env(REPORTS_DIR)/5_eco_drc.rpt]
-puts "Router markers: [regexp -all -line {^\s*violation type:} [read $drc_report]]"
-close $drc_report
-
-write_db $::env(RESULTS_DIR)/5_eco.odb
+# Checkpoint
+# The detailed route of the round runs from here in a session of its own
+# (eco_route.tcl), so that a stop of the router starts again from this
+# database and not from the repair.
+write_db $::env(RESULTS_DIR)/5_eco_placed.odb
