@@ -550,7 +550,7 @@ Stage    Parasitics              Setup   Hold    Design rules
 =======  ======================  ======  ======  ===================
 cts      placement estimates     10 ps   5 ps    no margin
 route    global route            15 ps   5 ps    slew 20%, cap 10%
-eco      sign-off's extraction   3 ps    3 ps    no margin
+eco      sign-off's extraction   3 ps    3 ps    slew 10%, cap 10%
 =======  ======================  ======  ======  ===================
 
 In the clock-tree stage the setup margin covers the step from placement estimates to
@@ -571,8 +571,19 @@ so only the nets that repair changes carry estimates and 3 ps is enough. It keep
 routed database's global route and routes only the nets that repair and legalization
 change, with each cell that kept its master locked. A fresh global route gave all nets
 new guides, and the detailed router then went over the whole block, 75 minutes for its
-first pass on four threads (run ``eco_1``). The hold cells and the final slack of the
-release are given in the README.
+first pass on four threads (run ``eco_1``). The new and resized cells are legalized with
+one free site on each side, so that they leave their neighbours' pin access as it was.
+
+The round's detailed route runs in a session of its own from a checkpoint
+(``5_eco_placed.odb``). The detailed router spends 97% of a worker's time building its
+costs from the fixed shapes and the existing wires and 3% routing (run ``drt_1``), so
+each pass over the whole block costs 36 to 47 minutes on eight threads however few nets
+changed, and the router's own strategy makes three such passes before it repairs
+markers. The round therefore routes step by step: one pass in rip-up mode INCR, which
+routes only the nets without wires, then the router's marker-repair passes (rip-up mode
+DRC) until no marker is left. A stop with DRT-1231 (a pin without an access point)
+unwires that pin's net in the checkpoint and starts a fresh session, at most four times.
+The hold cells and the final slack of the release are given in the README.
 
 Power grid
 ----------

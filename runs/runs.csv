@@ -22,3 +22,5 @@ cts_6,cts,0.0153,0.000,0.0048,,,20214,5004,6,pass-through stages in their bands;
 cts_7,cts (before hold repair),,,,,,,,5,"leaves of 20 within 25 um, SRAMs three levels up, chains in arrival windows: 3678 functional hold endpoints before repair, against 4364 + 576"
 signoff_4,final (sign-off),0.0260,0.000,-0.0194,0,0,20132,4953,176,"clean make signoff of 0655b32 beside the checkout: GDS in 2 h 56 min (route 147 min, detailed route 132 min); sign-off of 6_final: 25 pass incl. lock; open slack (hold only) and electrical; clocks closed; flow and sign-off agree on worst setup and hold; ECO round still routing at the stop"
 views_1,views,,,,,,,,20,"make views and views-check on 6_final of signoff_4 with sign-off SPEF: 4 timing models, 4 SDC, abstract with VDD/VSS on M8 and M9, both netlists; read-back passes for all four models; selftest catches a truncated LEF, a truncated model and a missing model"
+drt_1,route (analysis),,,,,,,,60,"router profile on signoff_4's 5_route.odb: 97% of a worker's time in set-up (fixed shapes 42%, checker 28%, existing wires 15%, grid 10%), 3% routing; M1-M2 rail vias at 0.54 um pitch: pass 4% faster, memory 30% lower, IR 2.24/2.27% against 2.17/2.20%; not adopted"
+signoff_5,route (stopped),,,,,,,,54,"clean make signoff of 29d7106 beside the checkout; synth to CTS equal to signoff_4 (4,258 hold buffers); stopped in the route stage's first router pass to give the cores to run eco_3, since its ECO round could not reach sign-off within the session"
