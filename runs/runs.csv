@@ -24,3 +24,4 @@ signoff_4,final (sign-off),0.0260,0.000,-0.0194,0,0,20132,4953,176,"clean make s
 views_1,views,,,,,,,,20,"make views and views-check on 6_final of signoff_4 with sign-off SPEF: 4 timing models, 4 SDC, abstract with VDD/VSS on M8 and M9, both netlists; read-back passes for all four models; selftest catches a truncated LEF, a truncated model and a missing model"
 drt_1,route (analysis),,,,,,,,60,"router profile on signoff_4's 5_route.odb: 97% of a worker's time in set-up (fixed shapes 42%, checker 28%, existing wires 15%, grid 10%), 3% routing; M1-M2 rail vias at 0.54 um pitch: pass 4% faster, memory 30% lower, IR 2.24/2.27% against 2.17/2.20%; not adopted"
 signoff_5,route (stopped),,,,,,,,54,"clean make signoff of 29d7106 beside the checkout; synth to CTS equal to signoff_4 (4,258 hold buffers); stopped in the route stage's first router pass to give the cores to run eco_3, since its ECO round could not reach sign-off within the session"
+eco_3,eco (sign-off),0.0247,0.000,-0.0056,0,0,,5060,121,"ECO round of 29d7106 on 6_final of signoff_4, 12 threads: 41 slew buffers, 116 hold endpoints; DRT-1231 stopped the first route session, the second took 92 min (INCR pass 32 min, 1856 markers; DRC passes 646, 8, then tiles to 0); sign-off of 6_eco: 25 pass, slack open (hold -5.6 ps at FF, 3 endpoints), clocks open (61.4 ps at TT, 1 pin), no slew miss"

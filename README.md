@@ -18,35 +18,37 @@ are `runs/signoff_4.png` and `runs/signoff_4_congestion.png`.
 
 ## Targets and results
 
-Not signed off. One `make signoff` from a clean clone of commit `0655b32` beside the
-checkout reached GDS in 2 h 56 min, and `signoff` judged its routed database `6_final`
-in both modes at SS, TT and FF (run `signoff_4`, `runs/signoff_4.rst`): `SIGNOFF FAIL`,
-with 25 checks passed (the lock among them), two open (slack, electrical) and `clocks`
-failed only on a pending row that the run had made stale. Setup is met everywhere; the
-open items are hold misses of up to 19.4 ps and 30 slew misses at SS. The make's ECO
-round, which repairs both in the flow's view, was still in its detailed route when these
-records were written, so no ECO database has been judged. Every figure below is from
-run `signoff_4` (flow and sign-off scripts of commit `0655b32`) unless the row names
-another. The RTL is frozen at `772148b`.
+Not signed off. The latest judged database is `6_eco` of run `eco_3`: the ECO round of
+commit `29d7106` run on `6_final` of run `signoff_4` (a clean `make signoff` of commit
+`0655b32` beside the checkout, `runs/signoff_4.rst`), and judged by `signoff` in both
+modes at SS, TT and FF (`runs/eco_3.rst`). Sign-off reads `SIGNOFF FAIL` there: 25
+checks pass (the lock among them); `slack` is open on hold at FF (-5.6 ps on three
+endpoints) and `clocks` on one clock pin at 61.4 ps of slew at TT; `electrical` failed
+only on a pending row that the round had made stale (no slew miss is left), and `record`
+only because that clone's `runs/signoff.csv` was an older one. The
+ECO round took 2 h 1 min there, so `make signoff` with its ECO round and sign-off does
+not fit five hours yet. Figures below are from run `eco_3` where the row says so, and
+otherwise from run `signoff_4` (scripts of commit `0655b32`). The RTL is frozen at
+`772148b`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | met, +26.0 ps worst setup slack | `signoff_4` |
-| Hold at every corner | met | -18.8 ps at SS (15 endpoints), -13.1 ps at TT (7), -19.4 ps at FF (42) | `signoff_4` |
-| Fabric clock | 250 MHz | met | `signoff_4` |
-| Scan shift | 100 MHz | setup met at every corner; hold as in the row above | `signoff_4` |
-| Port registers against the mean clock arrival | within 50 ps | met | `signoff_4` |
-| Clock-pin slew | at most 60 ps | met | `signoff_4` |
-| Signal slew | at most 0.32 ns | 30 pins over at SS (worst 0.416 ns), 3 at TT | `signoff_4` |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | met, +24.7 ps worst setup slack | `eco_3` |
+| Hold at every corner | met | met at SS (+3.4 ps) and TT (+5.7 ps); -5.6 ps at FF on 3 endpoints (9.6 ps in all) | `eco_3` |
+| Fabric clock | 250 MHz | met | `eco_3` |
+| Scan shift | 100 MHz | setup met at every corner; hold as in the row above | `eco_3` |
+| Port registers against the mean clock arrival | within 50 ps | met (35.8 ps) | `eco_3` |
+| Clock-pin slew | at most 60 ps | 1 pin at 61.4 ps at TT (`u_pass_through.pass_out[396]/CLK`); met in `signoff_4` | `eco_3` |
+| Signal slew | at most 0.32 ns | met (30 pins over at SS in `signoff_4`, before the ECO round) | `eco_3` |
 | Sustained updates per path | 1 every 2 cycles | 2.000 cycles per update | `signoff_4` (bench `test=workload`) |
-| Instances | about 48,000 | 35,723 after synthesis at `STAGES` 8; 47,144 standard cells routed, 4,953 of them hold cells | `signoff_4` |
+| Instances | about 48,000 | 35,723 after synthesis at `STAGES` 8; 47,292 standard cells routed, 5,060 of them hold cells | `eco_3` |
 | Outline at RTL freeze | 157.788 x 251.370 um | met (locked goal `die_area_um2`) | `signoff_4` |
 | Utilization at RTL freeze | 48% | 48.5% at floorplan after the scan swap, 51.9% placed and routed | `make utilization` in `signoff_4` |
 | SLVT share | at most 25% of instances | 3.4% of standard cells (1,600 of 47,144) | `make slvt-share` in `signoff_4` |
-| Static IR drop per rail | at most 3% at 1.25 x peak (2.4% at peak) | 2.17% VDD, 2.20% VSS at the workload's peak (estimate: SRAM power is a fixed figure) | `signoff_4` |
-| Power, workload | none | 84.0 mW, SRAM figures included | `signoff_4` |
-| Signal layers | M1 to M7 | routed on M2 to M7, no router marker | `signoff_4` |
-| DRC, LVS | clean | clean (DRC on 84 of 416 windows; LVS traces pins, the kit has no device deck) | `signoff_4` |
+| Static IR drop per rail | at most 3% at 1.25 x peak (2.4% at peak) | 2.17% VDD, 2.20% VSS at the workload's peak (estimate: SRAM power is a fixed figure) | `eco_3` |
+| Power, workload | none | 84.0 mW, SRAM figures included | `eco_3` |
+| Signal layers | M1 to M7 | routed on M2 to M7, no router marker | `eco_3` |
+| DRC, LVS | clean | clean (LVS traces pins, the kit has no device deck) | `eco_3` |
 | Scan | every flop | 16 chains (15 of 721 or 722 flops on `clk`, 111 on `hclk`), all shift correctly | `make scan-shift` in `signoff_4` |
 
 The bench passes all runs on the RTL and on both netlists. Coverage and mutants pass in
@@ -62,24 +64,29 @@ Closed:
 - The project's own checks (`make xcheck scan-shift slvt-share utilization`, the IR map),
   each shown to fail on a damaged input.
 - Flow against sign-off: the route, ECO and finish stages read the constraints after the
-  parasitics, and the flow's worst setup and hold of `6_final` equal sign-off's (run
-  `signoff_4`; in `signoff_3` hold differed by up to 9 ps).
-- Hold cells: 4,953 in the routed block, against 9,864 in `signoff_3` (tree changes of
-  runs `cts_6` and `cts_7`, route hold margin 5 ps).
-- Setup, the clock-pin slew and the port-register window (run `signoff_4`).
+  parasitics, and the flow's worst setup and hold equal sign-off's, on `6_final` of run
+  `signoff_4` and on `6_eco` of run `eco_3` (hold -5.6 ps at FF in both).
+- Hold cells: 4,953 in the routed block of `signoff_4`, 5,060 after the ECO round of
+  `eco_3`, against 9,864 in `signoff_3`.
+- Setup and the port-register window (`eco_3`); signal slew, after the ECO round (`eco_3`).
+- The ECO round reaches a routed database with no router marker: its detailed route runs
+  in a session of its own, one pass over the block for the changed nets and then marker
+  repair, and starts a fresh session after DRT-1231 (`runs/eco_3.rst`).
+- Why the detailed router is slow here: 97% of a worker's time is its set-up from fixed
+  shapes and existing wires, 3% routing (`runs/drt_1.rst`).
 - Hand-off scripts: `make views`, `make views-check`, `make timing-tables`, `make ir-map`.
 
 Open (each stands in `signoff/pending` with its figure):
-- Hold: up to -19.4 ps at FF on egress stage-to-stage paths of port 1, whose capture
-  leaves hang at the far end of a long branch net, and -18.8 ps at SS on MAC-side inputs.
-- Slew: 30 pins at SS on nets that cross a bank row (scan joins from a pass-through band
-  into the stream band, and the pass-through bus between its stages).
-- The ECO round that repairs these: it keeps the routed global route now, but its detailed
-  route still goes over the whole block (about 45 minutes a pass) and restarts on
-  DRT-1231, so it did not finish within the session. No ECO database has been judged.
-- Run time: the route stage took 147 minutes (detailed routing 132, five passes), not
-  under 75; the first pass's markers are mostly on M2 and M3. `make signoff` with its ECO
-  round and sign-off does not fit five hours yet.
+- Hold: -5.6 ps at FF on three port 1 egress stage-to-stage endpoints after the ECO round
+  (`eco_3`), whose capture flops hang on a far leaf of a long gated branch. The round had
+  repaired them in its own view before its detailed route.
+- Clock-pin slew: one pin at 61.4 ps at TT after the ECO round (`eco_3`), whose clock net
+  kept its wire; not traced further.
+- Run time: the route stage takes 147 minutes (`signoff_4`) and the ECO round 2 hours
+  (`eco_3`: a 20-minute session lost to DRT-1231 at a pin whose cause was not found, then
+  pin access, one INCR pass of 32 minutes, and marker repair, whose first pass over the
+  block took another 33), so `make signoff` does not fit five hours. The clean make of
+  commit `29d7106` (run `signoff_5`) was stopped in its route stage for the cores.
 - Release 1.0 and its hand-off views are built from run `signoff_4`'s `6_final` (see
   Release below).
 
