@@ -103,3 +103,7 @@ Hold cells                  4,953 of 47,144         5,060 of 47,292
 Wire length                 721,116 um              721,457 um
 Static IR at peak           2.17 / 2.20%            2.17 / 2.20%
 ==========================  ======================  ======================
+
+Pictures and paths: ``runs/eco_3.png`` (routed layout of ``6_eco``, south at the bottom),
+``runs/eco_3_congestion.png`` (its routing congestion map) and ``runs/eco_3_paths.txt``
+(sign-off's worst hold paths at FF), from ``make pictures`` and sign-off of that run.
