@@ -107,3 +107,46 @@ Static IR at peak           2.17 / 2.20%            2.17 / 2.20%
 Pictures and paths: ``runs/eco_3.png`` (routed layout of ``6_eco``, south at the bottom),
 ``runs/eco_3_congestion.png`` (its routing congestion map) and ``runs/eco_3_paths.txt``
 (sign-off's worst hold paths at FF), from ``make pictures`` and sign-off of that run.
+
+Second round on 6_eco (eco_4)
+-----------------------------
+
+The same round of commit ``29d7106`` (in a clone of ``255fd7f``, whose flow scripts are the
+same) on ``6_eco`` of ``eco_3``, with sign-off's extraction of that database, on eight
+threads beside the sign-off of ``eco_3`` until 21:24. From ``5_eco.log``: before repair
+the round reads the same worst hold as sign-off (-5.6 ps at FF, 9.6 ps in all); one slew
+net (2 buffers); 13 hold endpoints within 3 ps in the functional mode, 4 hold buffers,
+worst +0.5 ps after repair; 8 new or resized cells, 15 nets unwired, 22 nets to route.
+No DRT-1231 this time.
+
+======  ===============  ======  ========  =======
+Pass    Flow             Markers Wall time Threads
+======  ===============  ======  ========  =======
+access  pin access               7 min 50  8
+0       INCR, whole      339     43 min 25 8
+1       DRC, whole       30      42 min 12 8
+2       guides tiles     0       12 min 32 8
+======  ===============  ======  ========  =======
+
+The round took 6,905 s with finish and stream. 22 nets routed among fixed wires left 339
+markers, so the markers of the first pass do not follow the number of changed nets.
+
+The flow's timing of the new ``6_eco`` (finish stage)::
+
+    6_eco_func slow   worst setup    26.0 ps  worst hold     0.6 ps
+    6_eco_func fast   worst setup   278.1 ps  worst hold    -5.7 ps  TNS -10.3 ps
+    6_eco_shift slow  worst setup   183.6 ps  worst hold    29.8 ps
+    6_eco_shift fast  worst setup   503.2 ps  worst hold     4.8 ps
+
+The same three endpoints miss again (-5.7, -2.4, -2.3 ps). On the worst one the data path
+is still the flop's QN and one inverter in the checkpoint ``5_eco_placed.odb``, in
+``5_eco.odb`` and in ``6_eco.odb``: the repair reported it mended (worst +0.5 ps after 10
+of its iterations) without a cell on its path. None of the round's eight new
+cells (six hold buffers, two slew buffers) touches that path or its launch and capture flops (the new cells of
+``5_eco_placed.odb`` against ``6_final.odb``, listed by net). The repair's view and the
+routed database's therefore part before the route, not in it. A likely cause, not
+verified here: the round calls ``estimate_parasitics -placement`` before it reads
+sign-off's SPEF, and the repair's incremental updates may re-estimate nets beyond those
+it changes, the long gated clock branch among them, whose placement estimate is much
+shorter than its extracted delay. It is listed as a weakness of the round: its hold
+repair can report an endpoint mended that the routed database still misses.

@@ -25,3 +25,4 @@ views_1,views,,,,,,,,20,"make views and views-check on 6_final of signoff_4 with
 drt_1,route (analysis),,,,,,,,60,"router profile on signoff_4's 5_route.odb: 97% of a worker's time in set-up (fixed shapes 42%, checker 28%, existing wires 15%, grid 10%), 3% routing; M1-M2 rail vias at 0.54 um pitch: pass 4% faster, memory 30% lower, IR 2.24/2.27% against 2.17/2.20%; not adopted"
 signoff_5,route (stopped),,,,,,,,54,"clean make signoff of 29d7106 beside the checkout; synth to CTS equal to signoff_4 (4,258 hold buffers); stopped in the route stage's first router pass to give the cores to run eco_3, since its ECO round could not reach sign-off within the session"
 eco_3,eco (sign-off),0.0247,0.000,-0.0056,0,0,,5060,121,"ECO round of 29d7106 on 6_final of signoff_4, 12 threads: 41 slew buffers, 116 hold endpoints; DRT-1231 stopped the first route session, the second took 92 min (INCR pass 32 min, 1856 markers; DRC passes 646, 8, then tiles to 0); sign-off of 6_eco: 25 pass, slack open (hold -5.6 ps at FF, 3 endpoints), clocks open (61.4 ps at TT, 1 pin), no slew miss"
+eco_4,eco (sign-off: slack electrical),,,-0.0057,0,0,,,115,"second ECO round of 29d7106 on eco_3's 6_eco, 8 threads: 13 hold endpoints, 6 hold and 2 slew buffers, 22 nets routed (INCR pass 43 min, 339 markers; DRC pass 30; tiles 0); the repair reported the three FF misses mended with no cell on their paths; sign-off slack: the same three miss again (-5.7 ps at FF, 10.3 ps in all); electrical passes; flow setup +26.0 ps at SS"

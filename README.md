@@ -25,9 +25,10 @@ modes at SS, TT and FF (`runs/eco_3.rst`). Sign-off reads `SIGNOFF FAIL` there: 
 checks pass (the lock among them); `slack` is open on hold at FF (-5.6 ps on three
 endpoints) and `clocks` on one clock pin at 61.4 ps of slew at TT; `electrical` failed
 only on a pending row that the round had made stale (no slew miss is left), and `record`
-only because that clone's `runs/signoff.csv` was an older one. The
-ECO round took 2 h 1 min there, so `make signoff` with its ECO round and sign-off does
-not fit five hours yet. Figures below are from run `eco_3` where the row says so, and
+only because that clone's `runs/signoff.csv` was an older one. A second round on that
+database (run `eco_4`, checked by sign-off's `slack` and `electrical`) left the same three
+hold misses (-5.7 ps). The ECO round took 2 h 1 min in `eco_3`, so `make signoff` with
+its ECO round and sign-off does not fit five hours yet. Figures below are from run `eco_3` where the row says so, and
 otherwise from run `signoff_4` (scripts of commit `0655b32`). The RTL is frozen at
 `772148b`.
 
@@ -78,8 +79,10 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 - Hold: -5.6 ps at FF on three port 1 egress stage-to-stage endpoints after the ECO round
-  (`eco_3`), whose capture flops hang on a far leaf of a long gated branch. The round had
-  repaired them in its own view before its detailed route.
+  (`eco_3`), whose capture flops hang on a far leaf of a long gated branch. A second round
+  on that database (`eco_4`) reported them mended without putting a cell on their paths,
+  and sign-off reads -5.7 ps on the same three again: the round's hold repair works on a
+  view that parts from the routed database (`runs/eco_3.rst`; cause not verified).
 - Clock-pin slew: one pin at 61.4 ps at TT after the ECO round (`eco_3`), whose clock net
   kept its wire; not traced further.
 - Run time: the route stage takes 147 minutes (`signoff_4`) and the ECO round 2 hours
