@@ -26,7 +26,8 @@ cts: place
 
 route: cts
 	$(STAGE) --name route --inputs $(FLOW_DIR)/4_cts.odb flow/config.mk $(MODE_SDCS) \
-	        flow/scripts/route.tcl flow/scripts/route_layers.tcl flow/scripts/corners.tcl \
+	        flow/scripts/route.tcl flow/scripts/drt_passes.tcl flow/scripts/route_layers.tcl \
+	        flow/scripts/corners.tcl \
 	    --outputs $(FLOW_DIR)/5_route.odb $(REPORT_DIR)/5_route_drc.rpt -- \
 	    env $(SDC_ENV) $(call openroad_run,route,$(ROUTE_THREADS),5_route)
 
@@ -53,7 +54,8 @@ gds: finish
 eco: gds
 	$(STAGE) --name eco --inputs $(addprefix $(FLOW_DIR)/6_final.,odb spef) \
 	        $(REPORT_DIR)/5_route_drc.rpt $(ECO_SPEF) flow/config.mk $(MODE_SDCS) \
-	        flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/finish.tcl \
+	        flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/drt_passes.tcl \
+	        flow/scripts/finish.tcl \
 	        flow/scripts/gds.py flow/scripts/route_layers.tcl flow/scripts/corners.tcl \
 	        $(PLATFORM_LAYOUT) \
 	    --outputs $(addprefix $(FLOW_DIR)/6_eco.,odb def v sdc spef gds) -- \

@@ -18,28 +18,13 @@ if {$unrouted == 0} {
 puts "ECO route: $unrouted nets to route"
 
 # Passes
-# The router's own strategy takes three passes over the whole block before it
-# repairs markers, and on a routed block with wires on every net but the
-# changed ones, each of them rebuilds every worker's costs from the fixed
-# shapes and the existing wires: 47 minutes a pass on eight threads in run
-# signoff_4's round, where 97% of a worker's time went to that set-up and 3%
-# to routing (run drt_1). Here one pass over the block routes the nets
-# without wires (rip-up mode INCR, which leaves every wired net as it is),
-# and the rest are the router's own marker-repair passes from its fourth on
-# (rip-up mode DRC, the same sizes and costs), until no marker is left. The
-# arguments are step_dr's: worker size in gcells, offset, maze iterations,
-# DRC cost, marker cost, fixed-shape cost, marker decay, rip-up mode
-# (0 DRC, 1 ALL, 2 NEAR-DRC, 3 INCR) and whether to follow the guides.
-set first {7 0 3 8 0 8 0.95 3 1}
-set repair {
-    {7  0 8  8 32 16 0.95 0 0} {7 -1 8  8 32 16 0.95 0 0} {7 -2 8  8 32 16 0.95 0 0}
-    {7 -3 8  8 32 16 0.95 0 0} {7 -4 8  8 32 16 0.95 0 0} {7 -5 8  8 32 16 0.95 0 0}
-    {7 -6 8  8 32 16 0.95 0 0} {7  0 8 16 32 24 0.95 0 0} {7 -1 8 16 32 24 0.95 0 0}
-    {7 -2 8 16 32 24 0.95 0 0} {7 -3 8 16 32 24 0.95 0 0} {7 -4 8 16 32 24 0.95 0 0}
-    {7 -5 8 16 32 32 0.95 0 0} {7 -6 8 16 32 32 0.95 0 0} {7  0 8 32 32 32 0.95 0 0}
-    {7 -1 8 32 32 32 0.95 0 0} {7 -2 8 32 32 80 0.95 0 0} {7 -3 8 32 32 80 0.95 0 0}
-    {7 -4 8 32 32 80 0.95 0 0} {7 -5 8  8 32 80 0.95 2 0} {7 -6 8 32 32 80 0.95 0 0}
-}
+# One pass over the block in rip-up mode INCR routes the nets without wires
+# and leaves every wired net as it is; marker repair follows it
+# (drt_passes.tcl). The router's own strategy would take three passes over
+# the whole block first, each of them 47 minutes on eight threads in run
+# signoff_4's round, where 97% of a worker's time went to its set-up (run
+# drt_1).
+source $::env(PROJECT_ROOT)/flow/scripts/drt_passes.tcl
 
 # A stop with DRT-1231 (a pin without an access point) leaves the database
 # as it was read. The net of that pin loses its wires too, the checkpoint is
@@ -47,17 +32,7 @@ set repair {
 # it with the rest.
 utl::teeStringBegin
 set failed [catch {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -single_step_dr -verbose 1
-    drt::step_dr {*}$first
-    set pass 1
-    foreach arguments $repair {
-        if {[drt::detailed_route_num_drvs] == 0} {
-            break
-        }
-        drt::step_dr {*}$arguments
-        incr pass
-    }
-    drt::step_end
+    set pass [drt_run_passes {7 0 3 8 0 8 0.95 3 1} $::env(REPORTS_DIR)/5_eco_drc.rpt]
 } message]
 set router_log [utl::teeStringEnd]
 if {$failed} {

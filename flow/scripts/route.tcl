@@ -67,8 +67,17 @@ if {$antenna_nets != 0} {
     error "$antenna_nets nets break antenna rules"
 }
 
+# Checkpoint
+# Detailed routing can start again from here, with the global route and the
+# repairs kept.
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
+
 # Detailed route
-detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+# The first pass is the router's own (rip-up mode ALL, following the guides),
+# and marker repair follows it (drt_passes.tcl).
+source $::env(PROJECT_ROOT)/flow/scripts/drt_passes.tcl
+set passes [drt_run_passes {7 0 3 8 0 8 0.95 1 1} $reports/5_route_drc.rpt]
+puts "Detailed route: $passes router passes"
 if {![design_is_routed]} {
     error "unrouted nets after detailed routing"
 }
