@@ -244,14 +244,22 @@ close $report
 # Clock pins far from a shared buffer
 # The tree builder can let a buffer of an inner level drive a few registers
 # at its far end: on the first tree three such pins reached 82 ps of slew at
-# TT (limit 60 ps), about 100 ps at SS by the placement estimate. Each net
-# whose register clock pins exceed BALANCE_SLEW at SS gets a buffer at the
-# centre of those pins, which then drives them alone. SRAM clock pins, which
+# TT (limit 60 ps), about 100 ps at SS by the placement estimate. The
+# register clock pins of a net that exceed BALANCE_SLEW at SS go to buffers
+# of their own, which then drive them alone. SRAM clock pins, which
 # hang on the tree by cts.tcl, are left alone. At 70 ps one pin still came
 # out at 71.4 ps at TT once routed (run signoff_3), where its placement
 # estimate at SS had stayed under 70 ps: the routed leaf is longer than the
-# estimate, so the threshold is 45 ps.
+# estimate, so the threshold is 45 ps. The slow pins of one net can lie far
+# apart: on the tree of runs signoff_4 and route_2 (before this grouping) one net of an inner level drove
+# u_pass_through.pass_out[396] in the north band and two flops 90 to 110 um
+# south of it, and a single buffer at their centre left a 64 um wire to the
+# first, 58 ps at SS by the placement estimate and 61.4 ps at TT once routed
+# (run eco_3). The slow pins of a net are therefore grouped by place, each
+# group within BALANCE_RADIUS of its first pin, and each group gets its own
+# buffer at its centre.
 set balance_slew 45.0
+set balance_radius [ord::microns_to_dbu 20.0]
 set slow_pins {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set db_pin [sta::sta_to_db_pin $pin]
@@ -264,28 +272,49 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 set split 0
 dict for {net_name pins} $slow_pins {
-    set x 0
-    set y 0
-    set loads {}
+    # Groups: {x y loads}, x and y of the group's first pin
+    set groups {}
     foreach entry $pins {
         lassign $entry db_pin pin
         lassign [$db_pin getAvgXY] found pin_x pin_y
-        set x [expr {$x + $pin_x}]
-        set y [expr {$y + $pin_y}]
-        lappend loads $pin
+        set placed 0
+        for {set i 0} {$i < [llength $groups]} {incr i} {
+            lassign [lindex $groups $i] group_x group_y members
+            if {abs($pin_x - $group_x) + abs($pin_y - $group_y) <= $balance_radius} {
+                lappend members [list $pin $pin_x $pin_y]
+                lset groups $i [list $group_x $group_y $members]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            lappend groups [list $pin_x $pin_y [list [list $pin $pin_x $pin_y]]]
+        }
     }
-    set x [ord::dbu_to_microns [expr {$x / [llength $pins]}]]
-    set y [ord::dbu_to_microns [expr {$y / [llength $pins]}]]
-    set before [llength [$block getInsts]]
-    insert_buffer -buffer_cell $clock_buffer -load_pins $loads -location [list $x $y] \
-        -buffer_name clkslew_buf -net_name clkslew_net
-    if {[llength [$block getInsts]] != $before + 1} {
-        error "clock slew: no buffer inserted on $net_name"
+    foreach group $groups {
+        lassign $group group_x group_y members
+        set x 0
+        set y 0
+        set loads {}
+        foreach member $members {
+            lassign $member pin pin_x pin_y
+            set x [expr {$x + $pin_x}]
+            set y [expr {$y + $pin_y}]
+            lappend loads $pin
+        }
+        set x [ord::dbu_to_microns [expr {$x / [llength $members]}]]
+        set y [ord::dbu_to_microns [expr {$y / [llength $members]}]]
+        set before [llength [$block getInsts]]
+        insert_buffer -buffer_cell $clock_buffer -load_pins $loads -location [list $x $y] \
+            -buffer_name clkslew_buf -net_name clkslew_net
+        if {[llength [$block getInsts]] != $before + 1} {
+            error "clock slew: no buffer inserted on $net_name"
+        }
+        incr split
+        puts [format "Clock slew: %d pins of %s onto a buffer at (%.1f, %.1f)" [llength $loads] $net_name $x $y]
     }
-    incr split
-    puts [format "Clock slew: %d pins of %s onto a buffer at (%.1f, %.1f)" [llength $pins] $net_name $x $y]
 }
 estimate_parasitics -placement
 set report [open $::env(REPORTS_DIR)/clock_balance.txt a]
-puts $report "nets split for clock-pin slew over $balance_slew ps at SS: $split"
+puts $report [format "buffers for clock-pin slew over %.0f ps at SS: %d" $balance_slew $split]
 close $report

@@ -175,6 +175,23 @@ report_corner_clocks 4_cts
 report_corner_timing 4_cts_func
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
+
+# Worst register clock pin at SS, once the tree is legalized (sign-off's
+# limit is 60 ps at TT)
+set worst_pin ""
+set worst_slew 0.0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin [get_full_name $pin]
+    }
+}
+set line [format "worst register clock pin: %.1f ps at SS (%s)" $worst_slew $worst_pin]
+puts "Clock slew: $line"
+set report [open $::env(REPORTS_DIR)/clock_balance.txt a]
+puts $report $line
+close $report
 read_mode shift
 report_corner_timing 4_cts_shift
 
