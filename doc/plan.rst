@@ -513,11 +513,21 @@ Clock-pin slew
 ~~~~~~~~~~~~~~
 
 The builder can let a buffer of an inner level drive a few registers at its far end.
-A net whose register clock pins exceed 45 ps of slew at SS, by the placement estimate,
-gets a ``BUFx12`` at the centre of those pins, which then drives them alone. The sign-off
+The register clock pins of a net that exceed 45 ps of slew at SS, by the placement
+estimate, go to a ``BUFx12`` of their own, which then drives them alone. The sign-off
 limit is 60 ps at TT. With the threshold at 70 ps one pin still reached 71.4 ps at TT once
 routed (run ``signoff_3``), because the routed leaf is longer than its estimate, so the
 threshold is 45 ps. SRAM clock pins, which have dedicated buffers, are left alone.
+
+The slow pins of one net can lie far apart. On the tree of run ``signoff_4`` one net of an
+inner level drove ``u_pass_through.pass_out[396]`` in the north band and two flops 90 to
+110 um south of it; one buffer at their centre left a 64 um wire to the first, 58 ps at SS
+by the estimate and 61.4 ps at TT once routed and through the ECO round (run ``eco_3``).
+The slow pins of a net are therefore grouped by place, each group within 20 um of its
+first pin, and each group gets its own buffer at its centre. On the tree of run
+``route_2`` that pin reads 16.0 ps at SS and the worst register clock pin 47.2 ps, against
+58.2 ps before the grouping. Wire-bound clock slew changes little from SS to TT at this
+size: 0.87 of the SS figure on that pin, against 0.73 on most pins.
 
 Scan order after the tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -574,6 +584,17 @@ new guides, and the detailed router then went over the whole block, 75 minutes f
 first pass on four threads (run ``eco_1``). The new and resized cells are legalized with
 one free site on each side, so that they leave their neighbours' pin access as it was.
 
+The repair's own view is not the routed database's. In run ``ecoview_1`` the worst hold
+at FF read +3.0 ps after ``repair_timing`` and -2.9 ps once the extraction was read again,
+with no change to the netlist in between, and in runs ``eco_3`` and ``eco_4`` three
+endpoints that the repair had reported mended, with no cell on their paths, missed hold
+by 5.6 ps once routed. ``repair_timing`` backs a trial hold buffer out when it costs its
+driver more than 20% of slew or eats into setup, and the nets of the trial then keep the
+estimates made for it, which is the likely cause. After repair the round therefore reads
+the extraction again, gives every net that repair changed a placement estimate, and puts
+the smallest ``HB`` cell that brings each endpoint still within 3 ps of hold, at either
+corner, to the margin with setup kept at 3 ps or more, in front of it.
+
 The round's detailed route runs in a session of its own from a checkpoint
 (``5_eco_placed.odb``). The detailed router spends 97% of a worker's time building its
 costs from the fixed shapes and the existing wires and 3% routing (run ``drt_1``), so
@@ -583,6 +604,15 @@ markers. The round therefore routes step by step: one pass in rip-up mode INCR, 
 routes only the nets without wires, then the router's marker-repair passes (rip-up mode
 DRC) until no marker is left. A stop with DRT-1231 (a pin without an access point)
 unwires that pin's net in the checkpoint and starts a fresh session, at most four times.
+
+The route stage's detailed route runs step by step too (``flow/scripts/drt_passes.tcl``):
+the router's own first pass (rip-up mode ALL, following the guides), then the same
+marker-repair passes, which rip up only the nets of the markers, until none is left. The
+router's own strategy would make two more passes in rip-up mode ALL first, 56.6 and 26.1
+of the 132 minutes of detailed routing in run ``signoff_4``. In run ``route_2`` the passes
+took 13.2, 21.8, 10.8 and 2.0 minutes on eight threads (12,341, 3,867, 127 and 0 markers),
+47.8 minutes in all, and the route stage 58 minutes, with the same wire length (720,372
+um against 721,116).
 The hold cells and the final slack of the release are given in the README.
 
 Power grid

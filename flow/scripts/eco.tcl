@@ -14,11 +14,12 @@ remove_fillers
 estimate_parasitics -placement
 set signoff_spef $::env(SIGNOFF_DIR)/parasitics
 if {[file exists $signoff_spef/SS.spef] && [file exists $signoff_spef/FF.spef]} {
-    read_spef -corner slow $signoff_spef/SS.spef
-    read_spef -corner fast $signoff_spef/FF.spef
+    set spef_files [list slow $signoff_spef/SS.spef fast $signoff_spef/FF.spef]
 } else {
-    read_spef -corner slow $::env(RESULTS_DIR)/6_final.spef
-    read_spef -corner fast $::env(RESULTS_DIR)/6_final.spef
+    set spef_files [list slow $::env(RESULTS_DIR)/6_final.spef fast $::env(RESULTS_DIR)/6_final.spef]
+}
+dict for {corner file} $spef_files {
+    read_spef -corner $corner $file
 }
 
 # Constraints after the parasitics, so that the port budgets count from the
@@ -72,6 +73,169 @@ unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 3 -verbose
 read_mode func
 repair_timing -hold -hold_margin 3 -verbose
+
+# Parasitics again
+# The repair's own view parts from the extraction during the hold repair: in
+# run ecoview_1 the worst hold at FF read +3.0 ps after repair_timing and
+# -2.9 ps once the extraction was read again, with no change to the netlist
+# in between (86 endpoints moved that way), and in runs eco_3 and eco_4 three
+# endpoints that the repair had reported mended, with no cell on their paths,
+# missed by 5.6 ps once routed. repair_timing backs a trial hold buffer out
+# when it costs its driver more than 20% of slew or eats into setup (its
+# journal), and the nets of the trial then keep their estimates, which is the
+# likely cause. The extraction is read again here, every net that repair
+# changed gets a placement estimate, and what still misses is mended below.
+proc changed_nets {block pins_before} {
+    set changed {}
+    dict for {name pins} [net_pins $block] {
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+            lappend changed $name
+        }
+    }
+    return $changed
+}
+proc read_parasitics_again {block pins_before spef_files} {
+    dict for {corner file} $spef_files {
+        read_spef -corner $corner $file
+    }
+    set changed [changed_nets $block $pins_before]
+    foreach name $changed {
+        set net [sta::find_net $name]
+        if {$net eq "NULL"} {
+            error "parasitics: net $name of the repair is not in the timing graph"
+        }
+        est::estimate_parasitic_net $net
+    }
+    puts "ECO: extraction read again, [llength $changed] changed nets on placement estimates"
+}
+read_parasitics_again $block $pins_before $spef_files
+read_mode func
+report_corner_timing 6_eco_repaired_func
+report_check_types -max_slew -max_capacitance -violators
+read_mode shift
+report_corner_timing 6_eco_repaired_shift
+
+# Hold mend
+# Every endpoint still within the 3 ps hold margin at either corner gets a
+# delay cell in front of it, as RSZ-0064 leaves a few in every round: the
+# smallest HB cell that brings it to the margin and keeps setup 3 ps or more,
+# with the cell beside the endpoint. An endpoint that no cell mends stays as
+# it is and is listed; sign-off then judges it.
+set hold_cells {}
+foreach size {1 2 3 4} {
+    lappend hold_cells HB${size}xp67_ASAP7_75t_R
+}
+# Worst slack at a pin over both corners, in ps
+proc pin_slack {pin min_max} {
+    return [get_property [get_pins $pin] slack_$min_max]
+}
+proc estimate_inst_nets {db_inst} {
+    foreach iterm [$db_inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            est::estimate_parasitic_net [sta::find_net [$net getName]]
+        }
+    }
+}
+proc hold_eco_names {block} {
+    set names {}
+    foreach inst [$block getInsts] {
+        if {[string match hold_eco* [$inst getName]]} {
+            lappend names [$inst getName]
+        }
+    }
+    return $names
+}
+proc mend_hold {mode margin hold_cells} {
+    global block
+    read_mode $mode
+    set mended {}
+    set left {}
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 \
+                          -endpoint_path_count 1 -slack_max $margin] {
+        set pin [get_property $path_end endpoint]
+        if {[sta::sta_to_db_pin $pin] eq "NULL"} {
+            lappend left "[get_full_name $pin] (output port)"
+            continue
+        }
+        lappend ends [get_full_name $pin]
+    }
+    foreach name $ends {
+        set hold [pin_slack $name min]
+        if {$hold >= $margin} {
+            continue
+        }
+        set pin [get_pins $name]
+        set db_pin [sta::sta_to_db_pin $pin]
+        lassign [$db_pin getAvgXY] found x y
+        set count_before [llength [$block getInsts]]
+        set names_before [hold_eco_names $block]
+        insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $pin \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name hold_eco -net_name hold_eco_net
+        set new_insts {}
+        foreach inst_name [hold_eco_names $block] {
+            if {$inst_name ni $names_before} {
+                lappend new_insts [$block findInst $inst_name]
+            }
+        }
+        if {[llength [$block getInsts]] != $count_before + 1} {
+            error "hold mend: the cell count grew by [expr {[llength [$block getInsts]] - $count_before}] before $name"
+        }
+        if {[llength $new_insts] != 1} {
+            error "hold mend: [llength $new_insts] cells inserted before $name, expected one"
+        }
+        set db_inst [lindex $new_insts 0]
+        estimate_inst_nets $db_inst
+        # Sizes up from the smallest until hold reaches the margin; a size
+        # that takes setup under the margin goes back one size, or out.
+        set kept ""
+        foreach cell $hold_cells {
+            if {[[$db_inst getMaster] getName] ne $cell} {
+                replace_cell [$db_inst getName] $cell
+            }
+            set new_hold [pin_slack $name min]
+            set new_setup [pin_slack $name max]
+            if {$new_setup < $margin} {
+                break
+            }
+            set kept $cell
+            if {$new_hold >= $margin} {
+                break
+            }
+        }
+        if {$kept eq ""} {
+            set inst_name [$db_inst getName]
+            remove_buffers $inst_name
+            if {[$block findInst $inst_name] ne "NULL"} {
+                error "hold mend: $inst_name could not be taken out again"
+            }
+            est::estimate_parasitic_net [sta::find_net [[$db_pin getNet] getName]]
+            lappend left [format "%s (%.1f ps, no cell keeps setup)" $name $hold]
+            continue
+        }
+        if {[[$db_inst getMaster] getName] ne $kept} {
+            replace_cell [$db_inst getName] $kept
+        }
+        set new_hold [pin_slack $name min]
+        set new_setup [pin_slack $name max]
+        puts [format "Hold mend (%s): %s %.1f -> %.1f ps with %s, setup %.1f ps" \
+            $mode $name $hold $new_hold $kept $new_setup]
+        if {$new_hold >= $margin} {
+            lappend mended $name
+        } else {
+            lappend left [format "%s (%.1f ps with %s)" $name $new_hold $kept]
+        }
+    }
+    puts "Hold mend ($mode): [llength $mended] endpoints mended, [llength $left] left: [join $left {, }]"
+}
+mend_hold shift 3 $hold_cells
+mend_hold func 3 $hold_cells
+report_corner_timing 6_eco_mended_func
+read_mode shift
+report_corner_timing 6_eco_mended_shift
+read_mode func
 # New and resized cells keep one site free on each side, so that they leave
 # the pin access of the cells beside them as it was: in run signoff_4's round
 # the router stopped with DRT-1231 at the scan-enable pin of an unchanged
