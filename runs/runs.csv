@@ -26,3 +26,5 @@ drt_1,route (analysis),,,,,,,,60,"router profile on signoff_4's 5_route.odb: 97%
 signoff_5,route (stopped),,,,,,,,54,"clean make signoff of 29d7106 beside the checkout; synth to CTS equal to signoff_4 (4,258 hold buffers); stopped in the route stage's first router pass to give the cores to run eco_3, since its ECO round could not reach sign-off within the session"
 eco_3,eco (sign-off),0.0247,0.000,-0.0056,0,0,,5060,121,"ECO round of 29d7106 on 6_final of signoff_4, 12 threads: 41 slew buffers, 116 hold endpoints; DRT-1231 stopped the first route session, the second took 92 min (INCR pass 32 min, 1856 markers; DRC passes 646, 8, then tiles to 0); sign-off of 6_eco: 25 pass, slack open (hold -5.6 ps at FF, 3 endpoints), clocks open (61.4 ps at TT, 1 pin), no slew miss"
 eco_4,eco (sign-off: slack electrical),,,-0.0057,0,0,,,115,"second ECO round of 29d7106 on eco_3's 6_eco, 8 threads: 13 hold endpoints, 6 hold and 2 slew buffers, 22 nets routed (INCR pass 43 min, 339 markers; DRC pass 30; tiles 0); the repair reported the three FF misses mended with no cell on their paths; sign-off slack: the same three miss again (-5.7 ps at FF, 10.3 ps in all); electrical passes; flow setup +26.0 ps at SS"
+route_2,final,0.0150,0.000,-0.0160,0,0,20122,4824,58,"make gds of the route-stage and clock-tree changes (clone of 8266baa with 4645a5b and 39b160f applied): slow clock pins grouped by place (worst register clock pin 47.2 ps at SS after the tree, 58.2 before); detailed route step by step in 47.8 min (13.2, 21.8, 10.8, 2.0), route stage 58 min against 147; flow's timing of 6_final"
+ecoview_1,eco (analysis),,,,,,,,,"the ECO round's repair steps on 6_final of route_2 with slack dumped after each: worst FF hold +3.0 ps after the hold repair and -2.9 ps with the extraction read again, no netlist change between; 86 endpoints moved"
