@@ -595,6 +595,16 @@ the extraction again, gives every net that repair changed a placement estimate, 
 the smallest ``HB`` cell that brings each endpoint still within 3 ps of hold, at either
 corner, to the margin with setup kept at 3 ps or more, in front of it.
 
+The round's route can still move wires that the round did not change. In the release run
+of commit ``8bbed4f`` (run ``signoff_6``) the marker repair after the round's first pass
+rerouted a 122 um port-input net, ``net8193`` into ``u_port1.u_ingress.input_data[213]``,
+that the round had kept: its load fell from 29.3 to 22.9 fF and its hold slack at SS from
++11.1 to -3.0 ps. While the finish stage's slack tables of ``6_eco`` show a setup or hold
+miss, another round therefore starts from ``6_eco`` with its own extraction
+(``scripts/eco_timing.py``), three rounds at most. A second round on that database (run
+``eco_6``) found the miss at once, with 27 more endpoints within the margin, and added
+7 hold buffers.
+
 The round's detailed route runs in a session of its own from a checkpoint
 (``5_eco_placed.odb``). The detailed router spends 97% of a worker's time building its
 costs from the fixed shapes and the existing wires and 3% routing (run ``drt_1``), so

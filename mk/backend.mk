@@ -50,25 +50,41 @@ gds: finish
 	    $(call gds_stream,6_final)
 
 # The round ends with the finish script again, on its own database, and a
-# fresh stream.
+# fresh stream. The detailed route of a round can move wires that the round
+# did not change: in the release run of commit 8bbed4f its marker repair took
+# a 122 um port-input net from 29 to 23 fF and left a hold miss at SS (-2.4 ps
+# in the finish stage, -3.0 ps in sign-off). While the finish stage's slack tables of 6_eco show a miss, another
+# round starts from 6_eco (scripts/eco_timing.py), three rounds at most; the
+# last 6_eco stands for sign-off to judge either way.
+ECO_ROUNDS ?= 3
 eco: gds
 	$(STAGE) --name eco --inputs $(addprefix $(FLOW_DIR)/6_final.,odb spef) \
 	        $(REPORT_DIR)/5_route_drc.rpt $(ECO_SPEF) flow/config.mk $(MODE_SDCS) \
 	        flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/drt_passes.tcl \
-	        flow/scripts/finish.tcl \
+	        flow/scripts/finish.tcl scripts/eco_timing.py \
 	        flow/scripts/gds.py flow/scripts/route_layers.tcl flow/scripts/corners.tcl \
 	        $(PLATFORM_LAYOUT) \
 	    --outputs $(addprefix $(FLOW_DIR)/6_eco.,odb def v sdc spef gds) -- \
-	    sh -c "rm -f $(FLOW_DIR)/5_eco.odb $(FLOW_DIR)/5_eco_placed.odb && \
-	           env $(SDC_ENV) SIGNOFF_DIR=$(SIGNOFF_DIR) \
-	               $(call openroad_run,eco,$(ROUTE_THREADS),5_eco) && \
-	           for attempt in 1 2 3 4; do \
-	               rm -f $(FLOW_DIR)/5_eco_retry; \
-	               $(call openroad_run,eco_route,$(ROUTE_THREADS),5_eco_route) && break; \
-	               [ -f $(FLOW_DIR)/5_eco_retry ] || exit 1; \
-	           done && [ -f $(FLOW_DIR)/5_eco.odb ] && \
-	           env $(SDC_ENV) FINISH_INPUT=5_eco FINISH_OUTPUT=6_eco \
-	               $(call openroad_run,finish,$(STAGE_THREADS),6_eco) && \
+	    sh -c "rm -f $(FLOW_DIR)/6_eco.odb && \
+	           for round in \$$(seq $(ECO_ROUNDS)); do \
+	               input=6_final; [ \$$round -eq 1 ] || input=6_eco; \
+	               echo \"ECO round \$$round from \$$input\"; \
+	               rm -f $(FLOW_DIR)/5_eco.odb $(FLOW_DIR)/5_eco_placed.odb && \
+	               env $(SDC_ENV) SIGNOFF_DIR=$(SIGNOFF_DIR) ECO_INPUT=\$$input \
+	                   $(call openroad_run,eco,$(ROUTE_THREADS),5_eco_\$$round) || exit 1; \
+	               for attempt in 1 2 3 4; do \
+	                   rm -f $(FLOW_DIR)/5_eco_retry; \
+	                   $(call openroad_run,eco_route,$(ROUTE_THREADS),5_eco_route_\$$round) && break; \
+	                   [ -f $(FLOW_DIR)/5_eco_retry ] || exit 1; \
+	               done; \
+	               [ -f $(FLOW_DIR)/5_eco.odb ] || exit 1; \
+	               env $(SDC_ENV) FINISH_INPUT=5_eco FINISH_OUTPUT=6_eco \
+	                   $(call openroad_run,finish,$(STAGE_THREADS),6_eco_\$$round) || exit 1; \
+	               python3 scripts/eco_timing.py $(REPORT_DIR)/6_eco_func_timing.txt \
+	                   $(REPORT_DIR)/6_eco_shift_timing.txt; status=\$$?; \
+	               [ \$$status -eq 0 ] && break; \
+	               [ \$$status -eq 1 ] || exit 1; \
+	           done && \
 	           $(call gds_stream,6_eco)"
 
 # Hand-off views

@@ -146,3 +146,34 @@ utilization-selftest:
 	    UTILIZATION_DIR=$(UTILIZATION_DIR)/selftest > $(UTILIZATION_DIR)/selftest/missing.out 2>&1 || true
 	@echo "utilization case missing:"
 	@$(call expect_failure,$(UTILIZATION_DIR)/selftest/missing.out,^utilization: FAIL.*is missing)
+
+# ECO round decision
+# scripts/eco_timing.py decides from the finish stage's slack tables whether
+# the ECO round needs another round. The selftest feeds it a table with a
+# hold miss, a line it cannot read and a table without the fast corner, and
+# needs the first to ask for another round and the other two to fail.
+ECO_TIMING_DIR = $(PROJECT_ROOT)/$(BUILD)/eco_timing_selftest
+ECO_TIMING_OK  = 6_eco_func %s  worst setup    16.8 ps  TNS       0.0 ps  worst hold     3.0 ps  TNS       0.0 ps\n
+
+.PHONY: eco-timing-selftest
+eco-timing-selftest:
+	@mkdir -p $(ECO_TIMING_DIR)
+	@printf '$(ECO_TIMING_OK)' slow > $(ECO_TIMING_DIR)/clean.txt
+	@printf '$(ECO_TIMING_OK)' fast >> $(ECO_TIMING_DIR)/clean.txt
+	@python3 scripts/eco_timing.py $(ECO_TIMING_DIR)/clean.txt > $(ECO_TIMING_DIR)/clean.log 2>&1 || \
+	    { echo "selftest FAIL: a clean table asked for another round"; cat $(ECO_TIMING_DIR)/clean.log; exit 1; }
+	@sed 's/hold     3.0 ps/hold    -2.4 ps/' $(ECO_TIMING_DIR)/clean.txt > $(ECO_TIMING_DIR)/miss.txt
+	@python3 scripts/eco_timing.py $(ECO_TIMING_DIR)/miss.txt > $(ECO_TIMING_DIR)/miss.log 2>&1; \
+	    [ $$? -eq 1 ] || { echo "selftest FAIL: a hold miss did not ask for another round"; exit 1; }
+	@echo "eco-timing case miss:"
+	@$(call expect_failure,$(ECO_TIMING_DIR)/miss.log,^eco-timing: another round for .*hold -2.4)
+	@sed 's/worst hold/worst hld/' $(ECO_TIMING_DIR)/clean.txt > $(ECO_TIMING_DIR)/garbled.txt
+	@python3 scripts/eco_timing.py $(ECO_TIMING_DIR)/garbled.txt > $(ECO_TIMING_DIR)/garbled.log 2>&1; \
+	    [ $$? -eq 2 ] || { echo "selftest FAIL: a garbled table did not fail"; exit 1; }
+	@echo "eco-timing case garbled:"
+	@$(call expect_failure,$(ECO_TIMING_DIR)/garbled.log,^eco-timing: FAIL.*line not understood)
+	@grep slow $(ECO_TIMING_DIR)/clean.txt > $(ECO_TIMING_DIR)/one_corner.txt
+	@python3 scripts/eco_timing.py $(ECO_TIMING_DIR)/one_corner.txt > $(ECO_TIMING_DIR)/one_corner.log 2>&1; \
+	    [ $$? -eq 2 ] || { echo "selftest FAIL: a table without the fast corner did not fail"; exit 1; }
+	@echo "eco-timing case one_corner:"
+	@$(call expect_failure,$(ECO_TIMING_DIR)/one_corner.log,^eco-timing: FAIL.*expected fast and slow)

@@ -32,6 +32,7 @@ step flow make ci-flow NUM_CORES=8
 step early signoff run signoff/aulla_ftm.toml --early build/flow/3_1_gplace.odb --out build/ci/early
 step floorplan make check-floorplan
 step floorplan-selftest make check-floorplan-selftest
+step eco-timing-selftest make eco-timing-selftest
 
 for name in function early; do
     if [ -f build/ci/$name.log ]; then

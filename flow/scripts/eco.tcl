@@ -1,5 +1,10 @@
 # ECO round on the final database
-read_db $::env(RESULTS_DIR)/6_final.odb
+# ECO_INPUT names the database of the round: 6_final for the first, 6_eco of
+# the round before for a further one (mk/backend.mk), with its own extraction
+# and its router's report.
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "6_final"}]
+set eco_drc [expr {$eco_input eq "6_final" ? "5_route_drc.rpt" : "5_eco_drc.rpt"}]
+read_db $::env(RESULTS_DIR)/$eco_input.odb
 source $::env(PROJECT_ROOT)/flow/scripts/corners.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -9,14 +14,15 @@ set block [ord::get_db_block]
 remove_fillers
 
 # Parasitics
-# Sign-off's own extraction, one file a corner, when a run has left one, else
-# the finish stage's. Nets that repair changes get placement estimates.
+# Sign-off's own extraction, one file a corner, when a run has left one for
+# 6_final, else the finish stage's of the input. Nets that repair changes get
+# placement estimates.
 estimate_parasitics -placement
 set signoff_spef $::env(SIGNOFF_DIR)/parasitics
-if {[file exists $signoff_spef/SS.spef] && [file exists $signoff_spef/FF.spef]} {
+if {$eco_input eq "6_final" && [file exists $signoff_spef/SS.spef] && [file exists $signoff_spef/FF.spef]} {
     set spef_files [list slow $signoff_spef/SS.spef fast $signoff_spef/FF.spef]
 } else {
-    set spef_files [list slow $::env(RESULTS_DIR)/6_final.spef fast $::env(RESULTS_DIR)/6_final.spef]
+    set spef_files [list slow $::env(RESULTS_DIR)/$eco_input.spef fast $::env(RESULTS_DIR)/$eco_input.spef]
 }
 dict for {corner file} $spef_files {
     read_spef -corner $corner $file
@@ -85,10 +91,18 @@ repair_timing -hold -hold_margin 3 -verbose
 # journal), and the nets of the trial then keep their estimates, which is the
 # likely cause. The extraction is read again here, every net that repair
 # changed gets a placement estimate, and what still misses is mended below.
+# A net counts as changed when its pins changed or moved, or when it has no
+# wires, since the route then gives it a new path and the extraction no longer
+# describes it.
 proc changed_nets {block pins_before} {
     set changed {}
     dict for {name pins} [net_pins $block] {
         if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+            lappend changed $name
+            continue
+        }
+        set net [$block findNet $name]
+        if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
             lappend changed $name
         }
     }
@@ -275,7 +289,7 @@ dict for {name pins} [net_pins $block] {
     }
 }
 set markers 0
-set drc_report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+set drc_report [open $::env(REPORTS_DIR)/$eco_drc]
 foreach line [split [read $drc_report] \n] {
     if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
         incr markers
