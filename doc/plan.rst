@@ -602,8 +602,8 @@ that the round had kept: its load fell from 29.3 to 22.9 fF and its hold slack a
 +11.1 to -3.0 ps. While the finish stage's slack tables of ``6_eco`` show a setup or hold
 miss, another round therefore starts from ``6_eco`` with its own extraction
 (``scripts/eco_timing.py``), three rounds at most. A second round on that database (run
-``eco_6``) found the miss at once, with 27 more endpoints within the margin, and added
-7 hold buffers.
+``eco_6``) found the miss at once, with 27 more endpoints within the margin, added 7 hold
+buffers, and its database meets hold in sign-off (+2.4 ps at SS), in 54 minutes.
 
 The round's detailed route runs in a session of its own from a checkpoint
 (``5_eco_placed.odb``). The detailed router spends 97% of a worker's time building its

@@ -29,3 +29,4 @@ eco_4,eco (sign-off: slack electrical),,,-0.0057,0,0,,,115,"second ECO round of 
 route_2,final,0.0150,0.000,-0.0160,0,0,20122,4824,58,"make gds of the route-stage and clock-tree changes (clone of 8266baa with 4645a5b and 39b160f applied): slow clock pins grouped by place (worst register clock pin 47.2 ps at SS after the tree, 58.2 before); detailed route step by step in 47.8 min (13.2, 21.8, 10.8, 2.0), route stage 58 min against 147; flow's timing of 6_final"
 ecoview_1,eco (analysis),,,,,,,,,"the ECO round's repair steps on 6_final of route_2 with slack dumped after each: worst FF hold +3.0 ps after the hold repair and -2.9 ps with the extraction read again, no netlist change between; 86 endpoints moved"
 signoff_6,eco (sign-off),0.0176,0.000,-0.0030,0,0,20146,4971,156,"clean make signoff of 8bbed4f beside the checkout in 2 h 36 min (route stage 65 min, ECO round 47 min, sign-off 20 min): SIGNOFF FAIL, 26 pass incl. lock; slack: hold -3.0 ps at SS on mac_ig1_tdata[213] (input net rerouted by the round's marker repair); clocks: port register 51.7 ps from the mean at SS; clock-pin slew met (46.4 ps at TT)"
+eco_6,eco (sign-off: slack clocks electrical routing drc lvs),0.0180,0.000,0.0024,0,0,,4978,54,"second ECO round (scripts of dbfd839) on a copy of signoff_6's 6_eco, six threads: 7 hold buffers, 54 nets routed; sign-off: slack electrical routing drc lvs pass (hold +2.4 ps at SS); clocks fail on port skew 52.4 ps"

@@ -89,10 +89,13 @@ the first pass, since the round's new wires made markers on it. Its load fell fr
 from ``6_eco`` while its slack tables show a miss.
 
 The port skew: ``u_bridge.op_wdata[20]``, on the bridge's gated ``op_clk`` branch near the
-north edge, arrives 51.7 ps after the mean of the clk registers at SS (limit 50 ps). The
-tree's balance step compares port registers with the mean of the ungated registers, by
-placement estimate, and left its latest port register 17.0 ps after that mean (518.1
-against 501.1 ps); routed, the spread is wider. Not traced further in this run.
+north edge, arrives 51.7 ps after the mean of the clk registers at SS (limit 50 ps). It
+is the clk side of the bridge's write-data crossing: its D comes from
+``u_bridge.payload_wdata[20]`` (an hclk register) through one inverter, a path timed by
+``set_max_delay -ignore_clock_latency``. Sign-off counts it among the registers on port
+paths. The tree's balance step moves only registers of stream, bus and time ports (its
+latest one 17.0 ps after the ungated mean by placement estimate, 518.1 against 501.1 ps),
+so it never checked this one. Not mended in this session.
 
 ==================================  =======================  =======================
 Figure                              signoff_4 (0655b32)      signoff_6 (8bbed4f)
@@ -116,3 +119,33 @@ where a row names ``eco_3``. Pictures and paths: ``runs/signoff_6.png`` (routed 
 ``6_eco``, south at the bottom), ``runs/signoff_6_congestion.png``,
 ``runs/signoff_6_floorplan.png`` and ``runs/signoff_6_paths.txt`` (sign-off's worst hold
 and setup paths at SS), from ``make pictures`` and sign-off of this run.
+
+Second round on 6_eco (run eco_6)
+---------------------------------
+
+The ECO round of commit ``dbfd839`` (``ECO_INPUT`` set to a copy of this run's ``6_eco``,
+its own extraction, six threads, outside the make, 03:14 to 04:08, beside this run's
+sign-off and views until 03:35). Its repair read the miss at once (-2.4 ps at SS), found
+28 endpoints within the 3 ps margin, added 7 hold buffers and left +3.0 ps or more before
+its route; the mend found nothing left. 26 new or resized cells, 54 nets routed::
+
+    Router pass 0 (7 0 3 8 0 8 0.95 3 1): 392 markers, 18.9 min
+    Router pass 1 (7 0 8 8 32 16 0.95 0 0): 52 markers, 20.4 min
+    Router pass 2 (7 -1 8 8 32 16 0.95 0 0): 0 markers, 4.8 min
+
+The round took 3,240 s. The finish stage read setup +18.0 ps and hold +2.4 ps at SS and FF
+in func, +29.5 and +4.4 ps in shift. ``signoff run --only
+slack,clocks,electrical,routing,drc,lvs`` on it (its own ``--out``, fourteen cores)::
+
+    PASS  electrical   13 of 13 items passed, 111 s
+    PASS  slack        36 of 36 items passed, 112 s
+    PASS  lvs          7 of 7 items passed, 149 s
+    PASS  drc          3 of 3 items passed, 333 s
+    PASS  routing      6 of 6 items passed, 395 s
+    FAIL  clocks       15 of 16 items passed, 895 s
+            fail port_skew/func/SS/clk: 0.052449 ns (at most 0.05),
+              u_bridge.op_wdata[20]$_DFF_P_/CLK at 0.5046, mean 0.4521
+
+Hold +2.4 ps at SS, +6.5 ps at TT, +2.4 ps at FF; setup +18.0 ps at SS; 4,978 hold cells.
+The other checks were not run on this database. Even with no miss left for the first
+round, each further round costs a whole-block router pass: 44 minutes for 54 nets here.
