@@ -442,8 +442,9 @@ gives the runs that set each one.
      - buffers ahead of a clock gate whose branch is more than 8 ps early
      - runs ``cts_1``, ``cts_2``
    * - Port registers
-     - a port register more than 40 ps after the mean moves one buffer earlier
-     - run ``signoff_2``
+     - a register on a port path more than 25 ps from the port registers' mean moves one
+       buffer earlier, or gets a buffer of its own when early
+     - runs ``signoff_2``, ``signoff_6``, ``portskew_1``
    * - Clock-pin slew
      - clock pins over 45 ps of slew at SS get a separate buffer
      - run ``signoff_3``
@@ -500,14 +501,35 @@ and that class of hold endpoint (1,743 in run ``cts_7``) is left to hold repair.
 Port registers
 ~~~~~~~~~~~~~~
 
-Sign-off holds the port registers within 50 ps of the mean arrival. The balance step
-finds them by walking the netlist from the stream, bus and time ports through buffers and
-inverters, and moves any that is clocked more than 40 ps after the ungated mean, 10 ps
-inside the limit, from its leaf net to the net that drives the leaf buffer, one buffer
-earlier. On the first routed database 14 of 3,687 port registers lay up to 56 ps after the
-mean (run ``signoff_2``). The latest port register was 35 ps after the mean in run
-``cts_5`` and 17 ps after it in run ``cts_7``, and sign-off's port-skew items passed in run
-``signoff_3``.
+Sign-off holds the registers on port paths within 50 ps of their own mean clock arrival,
+at each corner. Up to commit ``993f6fb`` the balance step found them by walking the
+netlist from the stream, bus and time ports through buffers and inverters (3,660
+registers), and moved any that was clocked more than 40 ps after the ungated mean from its
+leaf net to the net that drives the leaf buffer, one buffer earlier. On the first routed
+database 14 of 3,687 port registers lay up to 56 ps after the mean (run ``signoff_2``), and
+sign-off's port-skew items passed in run ``signoff_3``. In run ``signoff_6`` sign-off
+counted 3,667 registers of ``clk``, and one that the walk did not reach,
+``u_bridge.op_wdata[20]``, the ``clk`` side of the bridge's write-data crossing, stood
+51.7 ps after their mean at SS.
+
+The step now takes the set as the timer finds it: the endpoints of the fanout of every
+input that is not a clock and the startpoints of the fanin of every output
+(``flow/scripts/port_clock.tcl``). On the tree database of ``signoff_6`` that gives the
+same 3,667 registers of ``clk`` (run ``portskew_1``). It runs after the clock-pin step,
+which delays the pins that it splits off, and holds each register within 25 ps of the
+set's own mean at SS: a late one moves one buffer earlier, an early one gets a ``BUFx2``
+of its own. The window leaves room for the routed tree. On the same database
+``u_bridge.op_wdata[20]`` stood +28.5 ps from the mean by the placement estimate and
++63.7 ps on the extraction, read by the flow, because the ``clk`` leaf net ahead of the
+``op_clk`` gate took 24 fF routed against 14 fF estimated. The ECO round therefore checks
+the routed arrivals again on the extraction: a register more than 40 ps from the mean is
+moved the same way before the repairs, and its clock nets are routed again with the
+others that the round changes. The flow's arrivals on the same extraction lay up to 12 ps
+further from the mean than sign-off's (+63.7 against +51.7 ps on that register), so 40 ps
+stays clear of the limit. On the ``6_eco`` database of ``signoff_6`` that check moves three
+registers (``u_bridge.op_wdata[20]``, ``u_port1.u_egress.input_data[92]`` and
+``input_data[97]``) and leaves the latest at +34.0 ps by the flow's estimate (run
+``portskew_1``).
 
 Clock-pin slew
 ~~~~~~~~~~~~~~

@@ -20,7 +20,7 @@ ECO_SPEF := $(wildcard $(SIGNOFF_DIR)/parasitics/SS.spef $(SIGNOFF_DIR)/parasiti
 
 cts: place
 	$(STAGE) --name cts --inputs $(FLOW_DIR)/3_place.odb flow/config.mk $(MODE_SDCS) \
-	        flow/scripts/cts.tcl flow/scripts/clock_balance.tcl flow/scripts/scan_order.tcl flow/scripts/corners.tcl \
+	        flow/scripts/cts.tcl flow/scripts/clock_balance.tcl flow/scripts/port_clock.tcl flow/scripts/scan_order.tcl flow/scripts/corners.tcl \
 	    --outputs $(FLOW_DIR)/4_cts.odb -- \
 	    env $(SDC_ENV) $(call openroad_run,cts,$(STAGE_THREADS),4_cts)
 
@@ -60,7 +60,7 @@ ECO_ROUNDS ?= 3
 eco: gds
 	$(STAGE) --name eco --inputs $(addprefix $(FLOW_DIR)/6_final.,odb spef) \
 	        $(REPORT_DIR)/5_route_drc.rpt $(ECO_SPEF) flow/config.mk $(MODE_SDCS) \
-	        flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/drt_passes.tcl \
+	        flow/scripts/eco.tcl flow/scripts/port_clock.tcl flow/scripts/eco_route.tcl flow/scripts/drt_passes.tcl \
 	        flow/scripts/finish.tcl scripts/eco_timing.py \
 	        flow/scripts/gds.py flow/scripts/route_layers.tcl flow/scripts/corners.tcl \
 	        $(PLATFORM_LAYOUT) \

@@ -11,8 +11,9 @@
 #    of its gate until its mean is within balance_tolerance of the ungated
 #    mean. Late branches are left as built. This alone did not cut hold
 #    repair (run cts_2); the scan order of scan_order.tcl did.
-# 2. Late port registers, which sign-off holds within 50 ps of the mean.
-# 3. Register clock pins with a high slew.
+# 2. Register clock pins with a high slew.
+# 3. Registers on port paths, which sign-off holds within 50 ps of their
+#    mean arrival.
 
 set balance_tolerance 8.0
 set balance_cell BUFx2_ASAP7_75t_$::env(PRIMARY_VT_TAG)
@@ -140,107 +141,6 @@ dict for {gate arrivals} $branches {
 close $report
 puts "Clock balance: $inserted buffers ahead of clock gates"
 
-# Late port registers
-# The registers that take a stream or bus input, or drive a stream or bus
-# output, must lie within 50 ps of the mean arrival. On the first routed
-# database 14 ungated pass-through registers lay up to 56 ps after it. A port
-# register later than the ungated mean plus late_window moves from its leaf
-# net to the net that drives the leaf buffer, one buffer earlier.
-set late_window 40.0
-# Port registers: a stream or bus input reaches their D through buffers and
-# inverters only, or their output reaches a stream or bus output so.
-proc balance_port_registers {block} {
-    set found {}
-    foreach bterm [$block getBTerms] {
-        if {![regexp {^(sw_|mac_|pass_|time_)} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
-            continue
-        }
-        if {[$bterm getIoType] eq "INPUT"} {
-            set stack [list [$bterm getNet]]
-            while {[llength $stack] > 0} {
-                set net [lindex $stack end]
-                set stack [lrange $stack 0 end-1]
-                foreach iterm [$net getITerms] {
-                    if {[$iterm isOutputSignal]} {
-                        continue
-                    }
-                    set inst [$iterm getInst]
-                    set master [[$inst getMaster] getName]
-                    if {[regexp {^(BUF|INV)} $master]} {
-                        lappend stack [[$inst findITerm Y] getNet]
-                    } elseif {[$inst findITerm CLK] ne "NULL" && [[$iterm getMTerm] getName] eq "D"} {
-                        dict set found [$inst getName] $inst
-                    }
-                }
-            }
-        } else {
-            set net [$bterm getNet]
-            while {$net ne "NULL"} {
-                set driver NULL
-                foreach iterm [$net getITerms] {
-                    if {[$iterm isOutputSignal]} {
-                        set driver [$iterm getInst]
-                    }
-                }
-                if {$driver eq "NULL"} {
-                    break
-                }
-                set master [[$driver getMaster] getName]
-                if {[regexp {^(BUF|INV)} $master]} {
-                    set net [[$driver findITerm A] getNet]
-                } else {
-                    if {[$driver findITerm CLK] ne "NULL"} {
-                        dict set found [$driver getName] $driver
-                    }
-                    break
-                }
-            }
-        }
-    }
-    return [dict values $found]
-}
-set port_registers [balance_port_registers $block]
-if {[llength $port_registers] == 0} {
-    error "clock balance: no port register found"
-}
-set moved_late 0
-foreach inst $port_registers {
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [[$inst getMaster] isBlock]
-        || [string match ICG* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set pin [get_pins "[$inst getName]/CLK"]
-    if {[get_property $pin arrival_max_rise] <= $target + $late_window} {
-        continue
-    }
-    set net [$clock_pin getNet]
-    set driver NULL
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        }
-    }
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-        continue
-    }
-    $clock_pin disconnect
-    $clock_pin connect [[$driver findITerm A] getNet]
-    incr moved_late
-}
-estimate_parasitics -placement
-set latest 0.0
-foreach inst $port_registers {
-    set pin [get_pins "[$inst getName]/CLK"]
-    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
-}
-puts [format "Clock balance: %d port registers one buffer earlier, latest port register %.1f ps" \
-    $moved_late $latest]
-set report [open $::env(REPORTS_DIR)/clock_balance.txt a]
-puts $report [format "port registers (%d) moved one buffer earlier: %d; latest now %.1f ps" \
-    [llength $port_registers] $moved_late $latest]
-close $report
-
 # Clock pins far from a shared buffer
 # The tree builder can let a buffer of an inner level drive a few registers
 # at its far end: on the first tree three such pins reached 82 ps of slew at
@@ -318,3 +218,29 @@ estimate_parasitics -placement
 set report [open $::env(REPORTS_DIR)/clock_balance.txt a]
 puts $report [format "buffers for clock-pin slew over %.0f ps at SS: %d" $balance_slew $split]
 close $report
+
+# Port registers
+# Registers on port paths, as sign-off counts them (port_clock.tcl), within
+# port_window of their own mean arrival at SS. Up to run signoff_6 this step
+# moved only registers that a stream or bus port reaches through buffers,
+# against the ungated mean plus 40 ps. In that run the clk side of the
+# bridge's write-data crossing, u_bridge.op_wdata[20], which sign-off counts
+# among the port registers, stood +28.5 ps from their mean on this
+# database's estimate and +51.7 ps in sign-off once routed; the whole op_clk
+# branch came out about 35 ps later against the mean than estimated here,
+# mostly since the clk leaf net ahead of its gate took 24 fF routed against
+# 14 fF estimated (run portskew_1). The window of 25 ps leaves that much for the routed tree; the
+# ECO round checks the routed arrivals again (eco.tcl). This step comes
+# last, since the clock-pin step above delays the pins that it splits off.
+source $::env(PROJECT_ROOT)/flow/scripts/port_clock.tcl
+set port_window 25.0
+set port_pins [port_clock_pins clk]
+port_clock_report $port_pins "before port balance" $::env(REPORTS_DIR)/clock_balance.txt
+lassign [port_clock_balance $port_pins $port_window $balance_cell $balance_slew] moved_late buffered_early left nets
+estimate_parasitics -placement
+set report [open $::env(REPORTS_DIR)/clock_balance.txt a]
+puts $report [format "port registers beyond %.0f ps of their mean: %d one buffer earlier, %d with a buffer of their own, %d left%s" \
+    $port_window $moved_late $buffered_early [llength $left] \
+    [expr {[llength $left] ? ": [join $left {, }]" : ""}]]
+close $report
+port_clock_report $port_pins "after port balance" $::env(REPORTS_DIR)/clock_balance.txt

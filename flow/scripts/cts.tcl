@@ -142,6 +142,27 @@ source $::env(PROJECT_ROOT)/flow/scripts/scan_order.tcl
 detailed_placement
 estimate_parasitics -placement
 
+# Port registers again, once legalized
+# Legalization and the scan order move what the balance step saw: in run
+# portskew_1 u_bridge.op_wdata[20] went from within 25 ps of the port
+# registers' mean to +28.2 ps, and u_port1.u_egress.g_stage[2].data[10] to
+# +36.5 ps, by the end of this stage. The step runs again here, and the
+# tree is legalized again if it put buffers in.
+read_mode func
+set port_pins [port_clock_pins clk]
+lassign [port_clock_balance $port_pins $port_window $balance_cell $balance_slew] \
+    moved_late buffered_early left nets
+if {$buffered_early > 0} {
+    detailed_placement
+}
+estimate_parasitics -placement
+set report [open $::env(REPORTS_DIR)/clock_balance.txt a]
+puts $report [format "once legalized, port registers beyond %.0f ps of their mean: %d one buffer earlier, %d with a buffer of their own, %d left%s" \
+    $port_window $moved_late $buffered_early [llength $left] \
+    [expr {[llength $left] ? ": [join $left {, }]" : ""}]]
+close $report
+port_clock_report $port_pins "after legalization" $::env(REPORTS_DIR)/clock_balance.txt
+
 # Setup repair in both modes
 # Design rules first. The margin covers the step from placement estimates
 # to extracted wires.
@@ -192,6 +213,7 @@ puts "Clock slew: $line"
 set report [open $::env(REPORTS_DIR)/clock_balance.txt a]
 puts $report $line
 close $report
+port_clock_report $port_pins "end of the tree stage" $::env(REPORTS_DIR)/clock_balance.txt
 read_mode shift
 report_corner_timing 4_cts_shift
 

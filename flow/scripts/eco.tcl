@@ -68,6 +68,32 @@ foreach inst [$block getInsts] {
         dict set masters_before [$inst getName] [[$inst getMaster] getName]
     }
 }
+# Registers on port paths, once routed
+# The routed tree can part from the estimate that the tree's balance step
+# judged: in run signoff_6 the clk side of the bridge's write-data crossing
+# stood +28.5 ps from the port registers' mean there and +51.7 ps in
+# sign-off (limit 50). Port registers beyond port_window of their mean at SS
+# on the extraction move one buffer earlier or get a buffer of their own
+# (port_clock.tcl) ahead of the repairs, so that hold repair sees the new
+# clock, and their clock nets are routed again with every net that the round
+# changes. The flow's arrivals read the same extraction up to 12 ps further
+# from the mean than sign-off's (+63.7 against +51.7 ps on that register),
+# so 40 ps stays clear of the limit.
+source $::env(PROJECT_ROOT)/flow/scripts/port_clock.tcl
+set port_window 40.0
+set port_file $::env(REPORTS_DIR)/6_eco_port_clock.txt
+close [open $port_file w]
+set port_pins [port_clock_pins clk]
+port_clock_report $port_pins "$eco_input before the round" $port_file
+lassign [port_clock_balance $port_pins $port_window BUFx2_ASAP7_75t_$::env(PRIMARY_VT_TAG) 45.0] \
+    port_moved port_buffered port_left port_nets
+set report [open $port_file a]
+puts $report [format "beyond %.0f ps: %d one buffer earlier, %d with a buffer of their own, %d left%s" \
+    $port_window $port_moved $port_buffered [llength $port_left] \
+    [expr {[llength $port_left] ? ": [join $port_left {, }]" : ""}]]
+close $report
+port_clock_report $port_pins "after the port balance, estimates on [llength $port_nets] clock nets" $port_file
+
 # Margins of 3 ps: the parasitics are sign-off's own, and only the nets that
 # repair changes carry estimates. The slew margin of 10% covers the step from
 # placement estimates to routed wires on the nets that repair buffers.

@@ -24,8 +24,9 @@ on this machine (`runs/signoff_6.rst`). Sign-off judged its `6_eco` (the routed 
 after the ECO round) in both modes at SS, TT and FF and reads `SIGNOFF FAIL`: 26 checks
 pass, the lock among them; `slack` fails on one port input 3.0 ps short of hold at SS, and
 `clocks` on one port register 51.7 ps from the mean clock arrival at SS (limit 50 ps).
-Both stand in `signoff/pending`. The figures below are from run `signoff_6` unless the row
-names another run. The RTL is frozen at `772148b`.
+Both stood in `signoff/pending` for that run; the fixes since (below) are expected to close
+them, so the rows are out ahead of the next release run. The figures below are from run
+`signoff_6` unless the row names another run. The RTL is frozen at `772148b`.
 
 A second ECO round on a copy of that `6_eco`, with the scripts of commit `dbfd839` (run
 `eco_6`, outside the make), mended the hold miss: sign-off's `slack`, `electrical`,
@@ -87,16 +88,23 @@ Closed:
 - Hand-off scripts: `make views`, `make views-check`, `make timing-tables`, `make ir-map`;
   all passed in `signoff_6`.
 
-Open (each stands in `signoff/pending` with its figure):
+Open (the rows of `signoff/pending` were taken out ahead of the next release run, which is
+expected to close both; a row under which nothing fails would fail sign-off):
 - Hold: -3.0 ps at SS on one port input in `signoff_6`. The ECO round's own detailed
   route rerouted that input's 122 um net, which the round had kept, and shortened it; the
   round's timing still read the old wire. Commit `dbfd839` runs further rounds from
   `6_eco` while a miss is left; a second round by hand on that database (`eco_6`) meets
   hold in sign-off (+2.4 ps at SS), but no release run has used the new recipe yet.
 - Port registers: one at 51.7 ps from the mean clock arrival at SS (limit 50 ps) in
-  `signoff_6`. It is the clk side of the bridge's write-data crossing, which sign-off
-  counts among the registers on port paths; the tree's balance step moves only registers
-  of stream, bus and time ports, so it never checked this one. Not mended yet.
+  `signoff_6`, the clk side of the bridge's write-data crossing, which sign-off counts
+  among the registers on port paths while the tree's balance step only walked from the
+  stream, bus and time ports. The step now takes the timer's set of registers on port
+  paths (3,667 of `clk`, sign-off's count), holds them within 25 ps of their own mean in
+  the tree stage and within 40 ps on the extraction in the ECO round, and tries each move
+  before it keeps it (`flow/scripts/port_clock.tcl`, run `portskew_1`: latest +36.8 ps
+  after the tree stage by estimate, and on `6_eco` of `signoff_6` the register moved from
+  +63.7 to +32.6 ps by the flow's reading). Not yet judged by sign-off on a routed
+  database.
 - Run time: the ECO round takes 47 min, against a target of 30; each of its passes over
   the block costs the router's worker set-up whatever the number of changed nets
   (`runs/drt_1.rst`).
