@@ -31,3 +31,4 @@ ecoview_1,eco (analysis),,,,,,,,,"the ECO round's repair steps on 6_final of rou
 signoff_6,eco (sign-off),0.0176,0.000,-0.0030,0,0,20146,4971,156,"clean make signoff of 8bbed4f beside the checkout in 2 h 36 min (route stage 65 min, ECO round 47 min, sign-off 20 min): SIGNOFF FAIL, 26 pass incl. lock; slack: hold -3.0 ps at SS on mac_ig1_tdata[213] (input net rerouted by the round's marker repair); clocks: port register 51.7 ps from the mean at SS; clock-pin slew met (46.4 ps at TT)"
 eco_6,eco (sign-off: slack clocks electrical routing drc lvs),0.0180,0.000,0.0024,0,0,,4978,54,"second ECO round (scripts of dbfd839) on a copy of signoff_6's 6_eco, six threads: 7 hold buffers, 54 nets routed; sign-off: slack electrical routing drc lvs pass (hold +2.4 ps at SS); clocks fail on port skew 52.4 ps"
 portskew_1,cts (analysis),0.0145,0.000,0.0048,,,20035,4317,4,"port registers as sign-off counts them (timer fanout of inputs and fanin of outputs: 3667 of clk) on signoff_6 databases; u_bridge.op_wdata[20] +28.5 ps from their mean at CTS estimate, +63.7 on the extraction (sign-off +51.7); tree stage on signoff_6 3_place with port_clock.tcl (window 25 ps, trial and take-back, again after legalization): latest +36.8 ps, op_wdata[20] -3.2 ps; ECO step on signoff_6 6_eco: +63.7 -> +32.6 ps"
+signoff_7,eco (sign-off),0.0234,0.000,0.0019,0,0,20150,5041,167,"clean make signoff of 479df0c beside the checkout in 2 h 47 min (route stage 71.5 min, one ECO round 45 min, sign-off 22 min): SIGNOFF PASS, 28 pass incl. lock; port registers 36.6 ps from the mean at SS; hold +3.1 SS / +6.5 TT / +1.9 FF ps; clock-pin slew 46.3 ps at TT"
