@@ -4,8 +4,11 @@
 
 # IR map
 # The drop is judged at 1.25 times the workload's power from sign-off's own
-# table. IR_POWER_TABLE=none spreads a fixed cell power by area instead, for
-# a database that sign-off has not judged yet.
+# table, at two loads. The hand-off map takes the specification's load: each
+# SRAM at its fixed figure alone. The second takes sign-off's load: the kit
+# model's placeholder power plus the fixed figure. IR_POWER_TABLE=none spreads
+# a fixed cell power by area instead, for a database that sign-off has not
+# judged yet.
 IR_SOURCE      ?= 6_final
 IR_POWER_TABLE ?= $(SIGNOFF_DIR)/power/instances.tsv
 IR_DIR         ?= $(PROJECT_ROOT)/$(BUILD)/ir
@@ -19,8 +22,11 @@ ir-map:
 	else \
 	    echo "ir-map: FAIL, $(IR_POWER_TABLE) is missing; run signoff on $(IR_SOURCE) first"; exit 1; \
 	fi; \
-	python3 scripts/ir_map.py $(FLOW_DIR)/$(IR_SOURCE).odb $$power --scale 1.25 --out $(IR_DIR) \
+	python3 scripts/ir_map.py $(FLOW_DIR)/$(IR_SOURCE).odb $$power --scale 1.25 --load spec --out $(IR_DIR) \
 	    --table $(IR_DIR)/ir_$(IR_SOURCE).rst
+	@[ "$(IR_POWER_TABLE)" = none ] || \
+	python3 scripts/ir_map.py $(FLOW_DIR)/$(IR_SOURCE).odb --power-table $(IR_POWER_TABLE) --scale 1.25 \
+	    --load signoff --out $(IR_DIR)/signoff_load --table $(IR_DIR)/ir_$(IR_SOURCE)_signoff_load.rst
 
 # Timing tables
 # One session for each mode and corner, as sign-off times them. With several

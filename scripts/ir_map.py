@@ -82,9 +82,12 @@ close $out
         total = sum(area for _, area in logic)
         for name, area in logic:
             watts[name] = args.cell_mw * 1e-3 * area / total
+    # The specification's load: each SRAM draws its fixed figure alone, in place of the kit model's
+    # placeholder. Sign-off's load: the fixed figure added to the placeholder, as sign-off adds it.
     for name, master, block, kind, area in instances:
         if master in macro_mw:
-            watts[name] = watts.get(name, 0.0) + macro_mw[master] * 1e-3
+            base = watts.get(name, 0.0) if args.load == "signoff" else 0.0
+            watts[name] = base + macro_mw[master] * 1e-3
     masters = {name.replace("\\", ""): master for name, master, *_ in instances}
     return {name: value * args.scale for name, value in watts.items() if value > 0}, masters
 
@@ -115,9 +118,16 @@ def worst_table(args, odb, masters, macro_mw, total_mw, limit, worst_by_net):
     else:
         source = f"{args.cell_mw:g} mW of cell power spread over the cells by area, since no workload power was given"
     macros = " and ".join(f"{milliwatts:.1f} mW for each {master}" for master, milliwatts in macro_mw.items())
-    title = f"Static IR drop of {odb.stem} at {args.scale:g} times peak-load power"
-    text = (f"These figures are an estimate, because the SRAMs have no power model. They draw a fixed {macros}, "
-            f"active every cycle. The cells draw {source}. Everything is scaled by {args.scale:g}, which gives "
+    if args.load == "signoff":
+        title = f"Static IR drop of {odb.stem} at {args.scale:g} times sign-off's load"
+        load = (f"This is sign-off's load: each SRAM draws the placeholder power of the kit's Liberty model, "
+                f"as the power table gives it, plus the specification's fixed {macros}, as sign-off adds them.")
+    else:
+        title = f"Static IR drop of {odb.stem} at {args.scale:g} times the specification's peak load"
+        load = (f"This is the specification's load: each SRAM draws its fixed {macros} alone, active every "
+                f"cycle, in place of the placeholder power of the kit's Liberty model.")
+    text = (f"These figures are an estimate, because the SRAMs have no power model of their own. {load} "
+            f"The cells draw {source}. Everything is scaled by {args.scale:g}, which gives "
             f"{total_mw:.1f} mW, and the limit is {limit:.2f}% of the {SUPPLY_V:g} V supply on each rail. "
             f"Each table lists the {args.rows} instances with the largest drop among those that draw power, "
             "at their supply pin (x and y in um from the die's origin). The map of each rail runs from white "
@@ -170,6 +180,9 @@ def main():
     parser.add_argument("--power-table", type=Path, help="sign-off power/instances.tsv")
     parser.add_argument("--cell-mw", type=float, default=60.0, help="cell power at peak without a table")
     parser.add_argument("--scale", type=float, default=1.25, help="multiple of peak power")
+    parser.add_argument("--load", choices=("spec", "signoff"), default="spec",
+                        help="SRAM power: the specification's fixed figure alone (spec), or added to the "
+                             "power table's figure as sign-off adds it (signoff)")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "ir")
     parser.add_argument("--bin", type=float, default=5.0, help="map cell, um")
     parser.add_argument("--rows", type=int, default=10, help="worst instances a rail in the table")
@@ -193,7 +206,7 @@ def main():
 
     limit = limits["limits"]["ir_drop_pct"] * args.scale
     total_mw = sum(watts.values()) * 1e3
-    print(f"{total_mw:.1f} mW ({args.scale:g} x peak), limit {limit:.2f}%")
+    print(f"{args.load} load: {total_mw:.1f} mW ({args.scale:g} x peak), limit {limit:.2f}%")
     failed = False
     worst_by_net = {}
     powered = {name.replace("\\", "") for name in watts}
