@@ -60,3 +60,21 @@ timing-tables:
 	done
 	python3 scripts/timing_tables.py $(TIMING_DIR) --source $(TIMING_SOURCE) --modes $(TIMING_MODES) \
 	    --corners $(TIMING_CORNERS) --out $(TIMING_DIR)/timing_$(TIMING_SOURCE).rst
+
+# Clock tree table
+# Sinks by class with the cells from the clock pin and their arrival at SS,
+# the tree's cells by level, and the cells that the steps after the tree
+# builder put in. TREE_SOURCE 4_1_cts_tree is the tree before hold repair;
+# a routed database takes sign-off's SS extraction with TREE_SPEF.
+TREE_SOURCE ?= 4_1_cts_tree
+TREE_SPEF   ?=
+TREE_OUT    ?= $(PROJECT_ROOT)/$(BUILD)/tree/tree_$(TREE_SOURCE).rst
+
+.PHONY: tree-table
+tree-table:
+	@[ -f $(FLOW_DIR)/$(TREE_SOURCE).odb ] || { echo "tree-table: FAIL, $(FLOW_DIR)/$(TREE_SOURCE).odb is missing"; exit 1; }
+	mkdir -p $(dir $(TREE_OUT))
+	env FUNC_SDC=$(PROJECT_ROOT)/$(SDC) TREE_DB=$(FLOW_DIR)/$(TREE_SOURCE).odb TREE_SPEF=$(TREE_SPEF) TREE_OUT=$(TREE_OUT) \
+	    $(call openroad_run,tree_table,$(STAGE_THREADS),tree_$(TREE_SOURCE)) > $(dir $(TREE_OUT))/tree_$(TREE_SOURCE).log 2>&1 || \
+	    { tail -n 5 $(dir $(TREE_OUT))/tree_$(TREE_SOURCE).log; echo "tree-table: FAIL, see $(dir $(TREE_OUT))/tree_$(TREE_SOURCE).log"; exit 1; }
+	cat $(TREE_OUT)
