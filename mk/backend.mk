@@ -18,11 +18,19 @@ ECO_SPEF := $(wildcard $(SIGNOFF_DIR)/parasitics/SS.spef $(SIGNOFF_DIR)/parasiti
 
 .PHONY: cts route finish gds eco pictures
 
+# Tree plan (flow/scripts/tree_plan.tcl): empty settings build the tree as
+# in release 1.1
+TREE_ROOT_BUFFER ?=
+TREE_GATES       ?=
+TREE_GATE_GROUP  ?=
+TREE_ENV = TREE_ROOT_BUFFER=$(TREE_ROOT_BUFFER) TREE_GATES=$(TREE_GATES) TREE_GATE_GROUP=$(TREE_GATE_GROUP)
+
 cts: place
 	$(STAGE) --name cts --inputs $(FLOW_DIR)/3_place.odb flow/config.mk $(MODE_SDCS) \
-	        flow/scripts/cts.tcl flow/scripts/clock_balance.tcl flow/scripts/port_clock.tcl flow/scripts/scan_order.tcl flow/scripts/corners.tcl \
+	        flow/scripts/cts.tcl flow/scripts/tree_plan.tcl flow/scripts/clock_balance.tcl flow/scripts/port_clock.tcl \
+	        flow/scripts/scan_order.tcl flow/scripts/corners.tcl \
 	    --outputs $(FLOW_DIR)/4_cts.odb -- \
-	    env $(SDC_ENV) $(call openroad_run,cts,$(STAGE_THREADS),4_cts)
+	    env $(SDC_ENV) $(TREE_ENV) $(call openroad_run,cts,$(STAGE_THREADS),4_cts)
 
 route: cts
 	$(STAGE) --name route --inputs $(FLOW_DIR)/4_cts.odb flow/config.mk $(MODE_SDCS) \

@@ -32,3 +32,9 @@ signoff_6,eco (sign-off),0.0176,0.000,-0.0030,0,0,20146,4971,156,"clean make sig
 eco_6,eco (sign-off: slack clocks electrical routing drc lvs),0.0180,0.000,0.0024,0,0,,4978,54,"second ECO round (scripts of dbfd839) on a copy of signoff_6's 6_eco, six threads: 7 hold buffers, 54 nets routed; sign-off: slack electrical routing drc lvs pass (hold +2.4 ps at SS); clocks fail on port skew 52.4 ps"
 portskew_1,cts (analysis),0.0145,0.000,0.0048,,,20035,4317,4,"port registers as sign-off counts them (timer fanout of inputs and fanin of outputs: 3667 of clk) on signoff_6 databases; u_bridge.op_wdata[20] +28.5 ps from their mean at CTS estimate, +63.7 on the extraction (sign-off +51.7); tree stage on signoff_6 3_place with port_clock.tcl (window 25 ps, trial and take-back, again after legalization): latest +36.8 ps, op_wdata[20] -3.2 ps; ECO step on signoff_6 6_eco: +63.7 -> +32.6 ps"
 signoff_7,eco (sign-off),0.0234,0.000,0.0019,0,0,20150,5041,167,"clean make signoff of 479df0c beside the checkout in 2 h 47 min (route stage 71.5 min, one ECO round 45 min, sign-off 22 min): SIGNOFF PASS, 28 pass incl. lock; port registers 36.6 ps from the mean at SS; hold +3.1 SS / +6.5 TT / +1.9 FF ps; clock-pin slew 46.3 ps at TT"
+tree_1,cts (analysis),0.0145,0.000,0.0051,,,20035,4317,1,"make tree-table on 4_1_cts_tree.odb of signoff_8 (commit 21e8c31): 13 levels on clk; 55 builder delay buffers, 63 BUFx2 balance pairs; port registers' mean 498.4 ps at SS by estimate; port driver carries 130 um to the root at the centre; hold cells by class: sw and pass inputs 1821, egress stages 1749, scan 259"
+cts_8,cts,0.0111,0.000,0.0046,,,20012,4112,4,"tree stage on signoff_8 3_place with a BUFx12 beside the clk pin (TREE_ROOT_BUFFER=1): mean 441.4 ps (-57), 3462 func hold endpoints before repair, clock power 6.48 mW at default activity"
+cts_9,cts,0.0142,0.000,0.0054,,,19980,3824,4,"cts_8 and each clock gate at the centre of its registers (TREE_GATES=centre): mean 432.7 ps, 3217 func hold endpoints, clock power 6.54 mW; repeated from the committed tree_plan.tcl with the same figures"
+cts_10,cts,0.0141,0.000,0.0051,,,20235,2782,5,"cts_8 and gate clones for groups of 24 registers (TREE_GATES=clone, 447 clones): mean 481.0 ps, egress stage-to-stage endpoints 1740 -> 394, 551 balance pairs, clock power 10.6 mW; repeated from the committed scripts with the same figures"
+cts_11,cts,0.0115,0.000,-0.0195,,,20088,3163,5,"cts_10 with groups of 64 (175 clones): mean 458.4 ps, clock power 8.39 mW; the functional hold repair left -19.5 ps at SS"
+cts_12,cts,0.0110,0.000,0.0048,,,20301,3228,6,"cts_10 with leaves of 30 registers within 50 um: mean 497.4 ps, 863 balance pairs, clock power 10.7 mW"

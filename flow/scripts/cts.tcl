@@ -47,6 +47,15 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Clock gates, by the tree plan (tree_plan.tcl); as placed unless TREE_GATES is set
+source $::env(PROJECT_ROOT)/flow/scripts/tree_plan.tcl
+switch [tree_setting TREE_GATES none] {
+    none {}
+    centre {tree_gates_to_centre}
+    clone {tree_gates_cloned [tree_setting TREE_GATE_GROUP 24]}
+    default {error "tree plan: TREE_GATES is none, centre or clone"}
+}
+
 # Clock tree
 # BUFx12 alone, in the first flavour of the configuration. With two corners
 # loaded, the builder picks its dummy loads from the fast library, which has
@@ -62,6 +71,11 @@ repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
     -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 25 \
     -repair_clock_nets -dont_use_dummy_load
+
+# Root buffer beside the clk pin, by the tree plan; none unless TREE_ROOT_BUFFER is 1
+if {[tree_setting TREE_ROOT_BUFFER 0]} {
+    tree_root_buffer clk $clock_buffer
+}
 
 # SRAMs onto the register tree
 # Each bank hangs on the net three levels above the leaf nearest its clock

@@ -231,7 +231,7 @@ set title "Delay, balancing and other added cells"
 puts $out "$title\n[string repeat - [string length $title]]\n"
 set reasons [dict create \
     delaybuf "the tree builder's delay buffers, which bring a branch up to the latency of the latest" \
-    clk_root_buf "a root buffer beside the clk pin, which takes the wire to the tree's root from the port's driver (cts.tcl)" \
+    clk_root_buf "a root buffer beside the clk pin, which takes the wire to the tree's root from the port's driver (tree_plan.tcl)" \
     clkbal_buf "ahead of a clock gate whose branch was early against the ungated mean (clock_balance.tcl, step 1)" \
     clkslew_buf "beside register clock pins over 45 ps of slew at SS (clock_balance.tcl, step 2)" \
     sram_clkbuf "beside an SRAM's clock pin, three levels up the register tree (cts.tcl)" \

@@ -1,0 +1,167 @@
+# Clock tree plans, chosen in the tree stage by the environment
+# Sourced by cts.tcl. With neither setting given, the tree is built as in
+# release 1.1 and nothing here changes the database. The settings were
+# judged at the tree stage on the placement of run signoff_8 (runs cts_8 to
+# cts_12); none is on in the flow yet.
+#
+# TREE_ROOT_BUFFER=1: a root buffer beside each clock pin, put in once the
+#   tree is built (tree_root_buffer).
+# TREE_GATES=centre: each clock gate moved to the centre of its registers
+#   before the tree is built (tree_gates_to_centre).
+# TREE_GATES=clone: each clock gate cloned for each group of at most
+#   TREE_GATE_GROUP registers (24 unless given), before the tree is built
+#   (tree_gates_cloned).
+
+proc tree_setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# Root buffer at a clock port
+# The port's driver is the specification's BUFx2. The tree builder puts its
+# root buffer at the centre of the sinks, and on the tree of run signoff_8
+# that left the driver 130 um of wire to the root: 106 ps at the root's
+# input with 220 ps of slew at SS, by placement estimates. A buffer beside
+# the pin takes that wire, and every sink of the tree moves by the same
+# amount, so the balance is kept.
+proc tree_root_buffer {port cell} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    lassign [$bterm getFirstPinLocation] found x y
+    set loads {}
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    if {[llength $loads] == 0} {
+        error "tree plan: $port drives nothing"
+    }
+    set core [$block getCoreArea]
+    set margin [ord::microns_to_dbu 2.0]
+    set x [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin)}]
+    set y [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - $margin)}]
+    set before [llength [$block getInsts]]
+    insert_buffer -buffer_cell $cell -load_pins $loads \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name ${port}_root_buf -net_name ${port}_root_net
+    if {[llength [$block getInsts]] != $before + 1} {
+        error "tree plan: no root buffer at $port"
+    }
+    puts [format "Tree plan: root buffer of %s drives %d loads from (%.1f, %.1f)" $port [llength $loads] \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# Register pins that a clock gate drives, as {iterm x y}
+proc tree_gate_loads {inst} {
+    set loads {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $iterm $x $y]
+        }
+    }
+    return $loads
+}
+
+proc tree_centre {loads} {
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+        set sum_x [expr {$sum_x + [lindex $load 1]}]
+        set sum_y [expr {$sum_y + [lindex $load 2]}]
+    }
+    return [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+}
+
+proc tree_gates {} {
+    set gates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend gates $inst
+        }
+    }
+    return $gates
+}
+
+# Clock gates at their registers
+# Placement leaves each gate beside the logic of its enable, and the tree
+# builder puts the root of the gate's branch at the centre of its registers.
+# On the tree of run signoff_8 an ICGx1 drove 30 um of wire to that root,
+# 64 ps with 104 ps of slew at SS.
+proc tree_gates_to_centre {} {
+    set moved 0
+    foreach inst [tree_gates] {
+        set loads [tree_gate_loads $inst]
+        if {[llength $loads] == 0} {
+            continue
+        }
+        lassign [tree_centre $loads] x y
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr moved
+    }
+    detailed_placement
+    puts "Tree plan: $moved clock gates moved to the centre of their registers"
+}
+
+# Clock gates at the leaves
+# Each gate is cloned once for each group of at most LIMIT registers that
+# it drives. The groups are cut from its registers by place, halved along
+# the longer side at the median until small enough. Each clone takes the
+# gate's clock, enable and scan enable and sits at its group's centre, so
+# that the gated branches of a stage and of its neighbour share the tree
+# down to their gates. A clone computes the same gated clock as the gate.
+proc tree_split {loads limit} {
+    if {[llength $loads] <= $limit} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [tree_split [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                   [tree_split [lrange $sorted $half end] $limit]]
+}
+
+proc tree_gates_cloned {limit} {
+    set block [ord::get_db_block]
+    set clones 0
+    foreach inst [tree_gates] {
+        set master [$inst getMaster]
+        set gclk [[$inst findITerm GCLK] getNet]
+        set number 0
+        foreach group [tree_split [tree_gate_loads $inst] $limit] {
+            if {$number == 0} {
+                set gate $inst
+            } else {
+                set gate [odb::dbInst_create $block $master "[$inst getName]_clone$number"]
+                set net [odb::dbNet_create $block "[$gclk getName]_clone$number"]
+                if {$gate eq "NULL" || $net eq "NULL"} {
+                    error "tree plan: no clone $number of [$inst getName]"
+                }
+                foreach term {CLK ENA SE} {
+                    [$gate findITerm $term] connect [[$inst findITerm $term] getNet]
+                }
+                [$gate findITerm GCLK] connect $net
+                foreach load $group {
+                    set iterm [lindex $load 0]
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+                incr clones
+            }
+            lassign [tree_centre $group] x y
+            $gate setLocation $x $y
+            $gate setPlacementStatus PLACED
+            incr number
+        }
+    }
+    global_connect
+    detailed_placement
+    puts "Tree plan: $clones clock gate clones, groups of at most $limit registers"
+}
