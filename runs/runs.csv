@@ -39,3 +39,6 @@ cts_10,cts,0.0141,0.000,0.0051,,,20235,2782,5,"cts_8 and gate clones for groups 
 cts_11,cts,0.0115,0.000,-0.0195,,,20088,3163,5,"cts_10 with groups of 64 (175 clones): mean 458.4 ps, clock power 8.39 mW; the functional hold repair left -19.5 ps at SS"
 cts_12,cts,0.0110,0.000,0.0048,,,20301,3228,6,"cts_10 with leaves of 30 registers within 50 um: mean 497.4 ps, 863 balance pairs, clock power 10.7 mW"
 signoff_8,eco (sign-off and release bars),0.0234,0.000,0.0019,0,0,20150,5041,145,"release 1.1: clean make signoff of 21e8c31 beside the checkout in 2 h 25 min (route stage 57.5 min, one ECO round 46 min, sign-off 15.6 min): SIGNOFF PASS, 28 pass incl. lock; make release-bars on 6_eco: SIGNOFF PASS with --release, 29 pass, 19.5 min; figures equal to signoff_7; IR at 1.25 x peak, specification's load: 2.43% VDD, 2.42% VSS"
+cts_13,cts,0.0096,0.000,0.0051,,,,4031,5,"cts_9 with gate clusters of up to 10 within 100 um: mean 435.8 ps, 3471 func hold endpoints before repair; no gain"
+cts_14,cts (stopped),,,,,,,,2,"cts_9 with BUFx16f and BUFx24 in the buffer list and a BUFx24 root: ungated mean 434.7 ps after the balance step; stopped in the port balance step with EST-0104 after two take-backs"
+cts_15,cts (stopped),,,,,,,,2,"cts_9 with leaves of 30 within 35 um: ungated mean 449.0 ps, port registers -43.5 to +50.2 ps before their balance; stopped with EST-0104 in the port balance step"

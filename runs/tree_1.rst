@@ -1,5 +1,5 @@
-The clock tree of run signoff_8 and five tree plans (runs tree_1, cts_8 to cts_12)
-==================================================================================
+The clock tree of run signoff_8 and eight tree plans (runs tree_1, cts_8 to cts_15)
+===================================================================================
 
 Run ``tree_1`` reads the tree of run ``signoff_8`` (a clean ``make signoff`` of commit
 ``21e8c31``) as built, before hold repair (``4_1_cts_tree.odb``). Runs ``cts_8`` to
@@ -165,6 +165,28 @@ stayed between 45.3 and 48.1 ps at SS in every run, and the port registers withi
   builder pads the ungated subtree with six delay buffers to match it, and step 1 pads 551
   early clones up to the ungated mean: the mean rises by 40 ps over ``cts_8`` and clock
   power by 4 mW. Larger groups (``cts_11``) and larger leaves (``cts_12``) do not mend it.
+
+Three settings of the tree builder on top of ``cts_9`` were tried next, each for a cause
+in the table above, from working copies of ``flow/scripts/cts.tcl`` (four threads each,
+side by side):
+
+- ``cts_13``: gate clusters of up to 10 within 100 um (``-macro_clustering_size 10
+  -macro_clustering_max_diameter 100``), since the builder hangs the gates 4 to 10 cells
+  below the pin on a tree of small clusters. Mean 435.8 ps, 3,471 functional hold
+  endpoints, 4,031 hold cells: no gain over ``cts_9``.
+- ``cts_14``: ``BUFx16f`` and ``BUFx24`` beside ``BUFx12`` in the builder's list, with a
+  ``BUFx24`` root, since the top wires (70 ps from the root to the centre) and some leaf
+  wires (70 to 80 ps) set much of the delay. The ungated mean after step 1 of the balance
+  was 434.7 ps (``cts_9``: 435.9 ps).
+- ``cts_15``: leaves of 30 registers within 35 um, since the egress stage branches take
+  three levels below their gates. The ungated mean after step 1 was 449.0 ps, and the port
+  registers spread from -43.5 to +50.2 ps before their balance step.
+
+``cts_14`` and ``cts_15`` stopped in the port balance step (``port_clock.tcl``) with
+``EST-0104 inconsistent parasitics state``, on the timing estimate that follows the second
+of two moves in a row that were taken back. The flow's own runs have taken moves back
+without this error; the cause was not found, and the step is listed as a weakness in the
+README.
 
 None of the plans reaches the 350 ps target at the tree stage; the best, ``cts_9``, reads
 432.7 ps by estimate. What remains is structural: the ungated subtree is rooted at the

@@ -108,7 +108,11 @@ Open (none of them is a sign-off item):
   beside the `clk` pin with the gates at their registers' centre (`cts_9`) takes 66 ps and
   493 hold cells off by estimate, for no power; gate clones take 1,535 hold cells off but
   add 4 mW of clock power and 40 ps against the root buffer alone. None reaches 350 ps at the tree stage, so none is on
-  in the flow (`flow/scripts/tree_plan.tcl`, settings off).
+  in the flow (`flow/scripts/tree_plan.tcl`, settings off). Three settings of the tree
+  builder on top of `cts_9` (runs `cts_13` to `cts_15`) did not lower the mean either.
+- The port balance step (`flow/scripts/port_clock.tcl`) stopped with `EST-0104` in two
+  tree-stage runs with other builder settings (`cts_14`, `cts_15`), after two moves in a
+  row were taken back. The flow's own runs have not met it; its cause was not found.
 - Mutant 96 survives in sign-off's draw (`rtl/ftm_egress.sv:391`, `stage_valid[7]` stuck
   at 1 in the output register's clock enable): it makes the output data register load in
   cycles without a valid beat, which the interface allows and the locked bench does not
