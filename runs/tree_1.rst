@@ -183,10 +183,16 @@ side by side):
   registers spread from -43.5 to +50.2 ps before their balance step.
 
 ``cts_14`` and ``cts_15`` stopped in the port balance step (``port_clock.tcl``) with
-``EST-0104 inconsistent parasitics state``, on the timing estimate that follows the second
-of two moves in a row that were taken back. The flow's own runs have taken moves back
-without this error; the cause was not found, and the step is listed as a weakness in the
-README.
+``EST-0104 inconsistent parasitics state``, after two late registers had been moved and
+taken back, when the step went on to give an early register a buffer of its own with
+``insert_buffer``. That command's parasitics guard stops when nets are left to estimate,
+and the moves above leave some. The flow's own runs had met no early register beyond the
+window after a move, so they never took that branch. The step now makes and joins the
+buffer itself (``odb::dbInst_create``, then the nets' estimates as for a move) and takes it
+back the same way. With that, ``cts_14`` ran through (run ``cts_14b``): 57 early port
+registers got buffers of their own, mean 438.0 ps, 4,904 hold cells. The tree stage with
+no plan set still gave a ``4_cts.odb`` equal byte for byte to that of ``signoff_8``. The
+branch has not run in the ECO round, where the parasitics are the extraction's.
 
 None of the plans reaches the 350 ps target at the tree stage; the best, ``cts_9``, reads
 432.7 ps by estimate. What remains is structural: the ungated subtree is rooted at the

@@ -116,6 +116,7 @@ proc port_clock_estimate {names} {
 # another register on it from +25 to +44 ps. Returns {late_moved
 # early_buffered left nets}, nets being the names of the clock nets that
 # changed.
+set port_clock_serial 0
 proc port_clock_balance {pins window cell slew} {
     set block [ord::get_db_block]
     lassign [port_clock_spread $pins] mean
@@ -158,17 +159,30 @@ proc port_clock_balance {pins window cell slew} {
             port_clock_estimate $changed
             set how "one buffer earlier, [[$moving getInst] getName]/[[$moving getMTerm] getName] onto [$to getName]"
         } else {
+            # The buffer is made and joined here rather than by insert_buffer,
+            # whose parasitics guard stops with EST-0104 once a move above has
+            # left nets to estimate (runs cts_14 and cts_15)
             lassign [$db_pin getAvgXY] found x y
             set from [$db_pin getNet]
-            set before [llength [$block getInsts]]
-            insert_buffer -buffer_cell $cell -load_pins $pin \
-                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-                -buffer_name portclk_buf -net_name portclk_net
-            if {[llength [$block getInsts]] != $before + 1} {
-                error "port clock: no buffer inserted ahead of $name"
+            incr ::port_clock_serial
+            while {[$block findInst portclk_buf_$::port_clock_serial] ne "NULL"
+                   || [$block findNet portclk_net_$::port_clock_serial] ne "NULL"} {
+                incr ::port_clock_serial
             }
-            set inserted [port_clock_driver $db_pin]
-            set changed [list [$from getName] [[$db_pin getNet] getName]]
+            set inserted [odb::dbInst_create $block [[ord::get_db] findMaster $cell] \
+                portclk_buf_$::port_clock_serial]
+            set net [odb::dbNet_create $block portclk_net_$::port_clock_serial]
+            if {$inserted eq "NULL" || $net eq "NULL"} {
+                error "port clock: no buffer made ahead of $name"
+            }
+            $net setSigType CLOCK
+            $inserted setLocation $x $y
+            $inserted setPlacementStatus PLACED
+            [$inserted findITerm A] connect $from
+            [$inserted findITerm Y] connect $net
+            $db_pin disconnect
+            $db_pin connect $net
+            set changed [list [$from getName] [$net getName]]
             port_clock_estimate $changed
             set how "a buffer of its own"
         }
@@ -198,8 +212,12 @@ proc port_clock_balance {pins window cell slew} {
             $moving connect $from
             port_clock_estimate $changed
         } else {
-            remove_buffers [$inserted getName]
-            port_clock_estimate [list [[$db_pin getNet] getName]]
+            set net [$db_pin getNet]
+            $db_pin disconnect
+            $db_pin connect $from
+            odb::dbInst_destroy $inserted
+            odb::dbNet_destroy $net
+            port_clock_estimate [list [$from getName]]
         }
         lappend left [format "%s %+.1f ps (%s gave %+.1f ps, slew %.1f ps, %d more pins outside, worst %.1f ps)" \
             $name $offset $how $new_offset $new_slew $newly_outside $worst_after]

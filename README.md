@@ -111,8 +111,9 @@ Open (none of them is a sign-off item):
   in the flow (`flow/scripts/tree_plan.tcl`, settings off). Three settings of the tree
   builder on top of `cts_9` (runs `cts_13` to `cts_15`) did not lower the mean either.
 - The port balance step (`flow/scripts/port_clock.tcl`) stopped with `EST-0104` in two
-  tree-stage runs with other builder settings (`cts_14`, `cts_15`), after two moves in a
-  row were taken back. The flow's own runs have not met it; its cause was not found.
+  tree-stage runs with other builder settings (`cts_14`, `cts_15`) when it gave an early
+  register a buffer of its own after earlier moves. It now makes that buffer itself, and
+  `cts_14` ran through (`cts_14b`); that branch has not yet run in the ECO round.
 - Mutant 96 survives in sign-off's draw (`rtl/ftm_egress.sv:391`, `stage_valid[7]` stuck
   at 1 in the output register's clock enable): it makes the output data register load in
   cycles without a valid beat, which the interface allows and the locked bench does not
