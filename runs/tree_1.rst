@@ -1,5 +1,5 @@
-The clock tree of run signoff_8 and eight tree plans (runs tree_1, cts_8 to cts_15)
-===================================================================================
+The clock tree of run signoff_8 and nine tree plans (runs tree_1, cts_8 to cts_16)
+==================================================================================
 
 Run ``tree_1`` reads the tree of run ``signoff_8`` (a clean ``make signoff`` of commit
 ``21e8c31``) as built, before hold repair (``4_1_cts_tree.odb``). Runs ``cts_8`` to
@@ -193,6 +193,15 @@ back the same way. With that, ``cts_14`` ran through (run ``cts_14b``): 57 early
 registers got buffers of their own, mean 438.0 ps, 4,904 hold cells. The tree stage with
 no plan set still gave a ``4_cts.odb`` equal byte for byte to that of ``signoff_8``. The
 branch has not run in the ECO round, where the parasitics are the extraction's.
+
+Run ``cts_16`` took ``cts_9`` with the port input registers clocked early
+(``TREE_INPUTS_EARLY=1``, ``tree_inputs_early`` in ``flow/scripts/tree_plan.tcl``): each
+leaf whose registers all capture ports is tapped one buffer further up, kept only if no
+port register leaves 22 ps about the port registers' mean. Of 94 such leaves none was
+kept: one ``BUFx12`` is about 35 ps at SS, which takes a leaf's registers out of that
+window. The run was stopped after that step, since its tree was then that of ``cts_9``. The
+lever needs a step finer than one buffer, and the port registers' 50 ps leaves it at most
+about 20 ps.
 
 None of the plans reaches the 350 ps target at the tree stage; the best, ``cts_9``, reads
 432.7 ps by estimate. What remains is structural: the ungated subtree is rooted at the

@@ -149,6 +149,12 @@ foreach {pin port} $macro_pins {
 # Gated branches to the ungated registers' mean arrival
 source $::env(PROJECT_ROOT)/flow/scripts/clock_balance.tcl
 
+# Port input registers early, by the tree plan; off unless TREE_INPUTS_EARLY is 1
+if {[tree_setting TREE_INPUTS_EARLY 0]} {
+    tree_inputs_early 22.0 45.0
+    estimate_parasitics -placement
+}
+
 # Scan chains in clock-leaf order
 source $::env(PROJECT_ROOT)/flow/scripts/scan_order.tcl
 

@@ -165,3 +165,99 @@ proc tree_gates_cloned {limit} {
     detailed_placement
     puts "Tree plan: $clones clock gate clones, groups of at most $limit registers"
 }
+
+# Port input registers early
+# A port input's hold check sets the capturing register's late clock
+# against the reference register's early clock, each derated by 5% over
+# the whole insertion delay with no reconvergence credit, so the sw and
+# pass inputs missed hold by up to 73 ps before repair and took 1,821 hold
+# cells on the tree of run signoff_8 (run tree_1). A leaf of the tree whose
+# registers all capture ports is tapped one buffer further up, never across
+# a clock gate, so that those registers are clocked earlier. Each tap is
+# timed on the spot and taken back unless the leaf comes earlier, its pins'
+# slew stays under SLEW ps, and no port register leaves the WINDOW ps
+# about the port registers' mean. Needs port_clock.tcl. Returns the number of
+# leaves moved.
+proc tree_inputs_early {window slew} {
+    set inputs {}
+    foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
+        dict set inputs [[sta::sta_to_db_inst [$pin instance]] getName] 1
+    }
+    set port_pins [port_clock_pins clk]
+    # Leaf nets: the clock nets of port registers, driven by a buffer
+    set leaves {}
+    foreach pin $port_pins {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        dict set leaves [$net getName] $net
+    }
+    lassign [port_clock_spread $port_pins] mean
+    set moved 0
+    set tried 0
+    dict for {name net} $leaves {
+        set loads {}
+        set all_inputs 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![dict exists $inputs [$inst getName]] || [[$inst getMaster] isBlock]} {
+                set all_inputs 0
+                break
+            }
+            lappend loads [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+        if {!$all_inputs || [llength $loads] == 0} {
+            continue
+        }
+        set leaf [port_clock_driver [lindex [$net getITerms] 0]]
+        if {$leaf eq "NULL"} {
+            continue
+        }
+        set parent [port_clock_driver [$leaf findITerm A]]
+        if {$parent eq "NULL"} {
+            continue
+        }
+        set before 0.0
+        foreach pin $loads {
+            set before [expr {$before + [get_property $pin arrival_max_rise]}]
+        }
+        set before [expr {$before / [llength $loads]}]
+        if {$before < $mean - $window / 2.0} {
+            continue
+        }
+        incr tried
+        lassign [port_clock_outside $port_pins $mean $window] outside_before worst_before
+        set input [$leaf findITerm A]
+        set from [$input getNet]
+        set to [[$parent findITerm A] getNet]
+        $input disconnect
+        $input connect $to
+        port_clock_estimate [list [$from getName] [$to getName]]
+        set after 0.0
+        set worst_slew 0.0
+        foreach pin $loads {
+            set after [expr {$after + [get_property $pin arrival_max_rise]}]
+            set worst_slew [expr {max($worst_slew, [get_property $pin slew_max_rise])}]
+        }
+        set after [expr {$after / [llength $loads]}]
+        lassign [port_clock_spread $port_pins] new_mean
+        lassign [port_clock_outside $port_pins $new_mean $window] outside_after worst_after
+        set newly_outside 0
+        foreach outside $outside_after {
+            if {$outside ni $outside_before} {
+                incr newly_outside
+            }
+        }
+        if {$after < $before && $worst_slew <= $slew && $newly_outside == 0} {
+            incr moved
+            set mean $new_mean
+            continue
+        }
+        $input disconnect
+        $input connect $from
+        port_clock_estimate [list [$from getName] [$to getName]]
+    }
+    puts "Tree plan: $moved of $tried leaves of port input registers tapped one buffer earlier"
+    return $moved
+}

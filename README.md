@@ -109,7 +109,9 @@ Open (none of them is a sign-off item):
   493 hold cells off by estimate, for no power; gate clones take 1,535 hold cells off but
   add 4 mW of clock power and 40 ps against the root buffer alone. None reaches 350 ps at the tree stage, so none is on
   in the flow (`flow/scripts/tree_plan.tcl`, settings off). Three settings of the tree
-  builder on top of `cts_9` (runs `cts_13` to `cts_15`) did not lower the mean either.
+  builder on top of `cts_9` (runs `cts_13` to `cts_15`) did not lower the mean either,
+  and clocking the port input registers one buffer earlier (`cts_16`) breaks the port
+  registers' window.
 - The port balance step (`flow/scripts/port_clock.tcl`) stopped with `EST-0104` in two
   tree-stage runs with other builder settings (`cts_14`, `cts_15`) when it gave an early
   register a buffer of its own after earlier moves. It now makes that buffer itself, and
