@@ -44,3 +44,4 @@ cts_14,cts (stopped),,,,,,,,2,"cts_9 with BUFx16f and BUFx24 in the buffer list 
 cts_15,cts (stopped),,,,,,,,2,"cts_9 with leaves of 30 within 35 um: ungated mean 449.0 ps, port registers -43.5 to +50.2 ps before their balance; stopped with EST-0104 in the port balance step"
 cts_14b,cts,0.0120,0.000,0.0049,,,,4904,4,"cts_14 with the port balance step making early registers' own buffers itself (no insert_buffer): ran through, 57 such buffers, mean 438.0 ps; the tree stage with no plan set still equals signoff_8's 4_cts.odb byte for byte"
 cts_16,cts (stopped),,,,,,,,4,"cts_9 with port input registers early (TREE_INPUTS_EARLY=1): 0 of 94 input-only leaves kept one buffer further up, since one BUFx12 (about 35 ps) takes them beyond 22 ps of the port mean; stopped after that step"
+mutants_1,function,,,,,,,,2,"extra bench tests/egress_hold_tb.sv (egress outputs held while TVALID is low), run test=tags: mutant 96 caught, control draw 20 of 20 (19 of 20 before); with test=workload it still survived"

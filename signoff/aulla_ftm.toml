@@ -137,6 +137,17 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "the slave tells a transfer from IDLE and BUSY by HTRANS[1] alone, so NONSEQ and SEQ are served alike"
 
+
+# Egress outputs held between beats (the output registers' clock gates), which
+# the top-level bench does not check: sign-off's mutant 96 (stage_valid[7] stuck
+# at 1 in the egress output register's enable) survived it. The tag run is the
+# one whose idle cycles follow tagged beats; with the workload run alone the
+# mutant still survived.
+[[extra_bench]]
+top = "aulla_ftm_hold_tb"
+files = ["tb/aulla_ftm_tb.sv", "tests/egress_hold_tb.sv"]
+plusargs = ["+test=tags"]
+
 [power]
 workload = "test=workload"
 

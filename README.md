@@ -89,6 +89,11 @@ Closed:
   `signoff_4`).
 - Why the detailed router is slow here: 97% of a worker's time is its set-up from fixed
   shapes and existing wires, 3% routing (`runs/drt_1.rst`).
+- Mutant 96 (`rtl/ftm_egress.sv:391`, `stage_valid[7]` stuck at 1 in the egress output
+  register's clock enable), which survived the locked bench in `signoff_7` and `signoff_8`:
+  the extra bench `tests/egress_hold_tb.sv` checks that the egress outputs hold while
+  TVALID is low, and catches it (run `mutants_1`). It counts for coverage and mutants, not
+  at a release, where the control draw stands at 19 of 20.
 - Hand-off scripts: `make views`, `make views-check`, `make timing-tables`, `make ir-map`,
   `make tree-table`.
 
@@ -116,10 +121,6 @@ Open (none of them is a sign-off item):
   tree-stage runs with other builder settings (`cts_14`, `cts_15`) when it gave an early
   register a buffer of its own after earlier moves. It now makes that buffer itself, and
   `cts_14` ran through (`cts_14b`); that branch has not yet run in the ECO round.
-- Mutant 96 survives in sign-off's draw (`rtl/ftm_egress.sv:391`, `stage_valid[7]` stuck
-  at 1 in the output register's clock enable): it makes the output data register load in
-  cycles without a valid beat, which the interface allows and the locked bench does not
-  test. The `mutants` check passes within its bars; no better test has been added.
 
 ## Using the repository
 
@@ -165,6 +166,7 @@ the content of its inputs changes.
 | `doc/` | Plan, interface specification, review table, integration notes |
 | `runs/` | Run table, run records and pictures |
 | `tests/cases/` | Test inputs generated here, with their generators |
+| `tests/egress_hold_tb.sv` | Extra bench for sign-off's coverage and mutants: egress outputs held between beats |
 
 ## Release
 
