@@ -178,7 +178,8 @@ the content of its inputs changes.
 Release 1.1 is built by `make signoff` and then `make release-bars` in a checkout of
 commit `21e8c31`. Its views are those that `make views` writes into `build/views` from
 `6_eco` (listed in `doc/integration.rst`, section Views). The commits after `21e8c31`
-change records, documents, tree-stage settings that are off, and the port balance step's
-branch for early registers, which the release's runs never took; with the settings off, the
+change records, documents, tree-stage settings that are off, the port balance step's
+branch for early registers, which the release's runs never took, and an extra bench for
+sign-off's coverage and mutants (`tests/egress_hold_tb.sv`); with the settings off, the
 tree stage of the later scripts gave a `4_cts.odb` equal byte for byte to that of
 `signoff_8` (`runs/tree_1.rst`).
