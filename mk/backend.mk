@@ -18,19 +18,27 @@ ECO_SPEF := $(wildcard $(SIGNOFF_DIR)/parasitics/SS.spef $(SIGNOFF_DIR)/parasiti
 
 .PHONY: cts route finish gds eco pictures
 
-# Tree plan (flow/scripts/tree_plan.tcl): empty settings build the tree as
-# in release 1.1
-TREE_ROOT_BUFFER ?=
-TREE_GATES       ?=
-TREE_GATE_GROUP  ?=
+# Tree plan (flow/scripts/tree_plan.tcl), chosen at the tree stage (run
+# cts_21, runs/tree_2.rst): a root buffer beside each clock pin, the clock
+# gates as ICGx3 in SLVT at the centre of their registers, the tree in SLVT,
+# and its leaves sized to their load in LVT. Empty settings build the tree
+# of release 1.1.
+TREE_ROOT_BUFFER  ?= 1
+TREE_GATES        ?= centre
+TREE_GATE_GROUP   ?=
 TREE_INPUTS_EARLY ?=
+TREE_VT           ?= SL
+TREE_GATE_SIZE    ?= 3
+TREE_LEAVES       ?= sized
+TREE_LEAF_VT      ?= L
 TREE_ENV = TREE_ROOT_BUFFER=$(TREE_ROOT_BUFFER) TREE_GATES=$(TREE_GATES) TREE_GATE_GROUP=$(TREE_GATE_GROUP) \
-           TREE_INPUTS_EARLY=$(TREE_INPUTS_EARLY)
+           TREE_INPUTS_EARLY=$(TREE_INPUTS_EARLY) TREE_VT=$(TREE_VT) TREE_GATE_SIZE=$(TREE_GATE_SIZE) \
+           TREE_LEAVES=$(TREE_LEAVES) TREE_LEAF_VT=$(TREE_LEAF_VT)
 
 cts: place
 	$(STAGE) --name cts --inputs $(FLOW_DIR)/3_place.odb flow/config.mk $(MODE_SDCS) \
 	        flow/scripts/cts.tcl flow/scripts/tree_plan.tcl flow/scripts/clock_balance.tcl flow/scripts/port_clock.tcl \
-	        flow/scripts/scan_order.tcl flow/scripts/corners.tcl \
+	        flow/scripts/scan_order.tcl flow/scripts/corners.tcl mk/backend.mk \
 	    --outputs $(FLOW_DIR)/4_cts.odb -- \
 	    env $(SDC_ENV) $(TREE_ENV) $(call openroad_run,cts,$(STAGE_THREADS),4_cts)
 

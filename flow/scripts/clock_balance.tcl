@@ -16,7 +16,7 @@
 #    mean arrival.
 
 set balance_tolerance 8.0
-set balance_cell BUFx2_ASAP7_75t_$::env(PRIMARY_VT_TAG)
+set balance_cell BUFx2_ASAP7_75t_[tree_vt]
 set balance_limit 8
 
 # Clock gate of a register's clock net, through buffers only; "" if none

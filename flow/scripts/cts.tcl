@@ -49,6 +49,9 @@ foreach inst [$block getInsts] {
 
 # Clock gates, by the tree plan (tree_plan.tcl); as placed unless TREE_GATES is set
 source $::env(PROJECT_ROOT)/flow/scripts/tree_plan.tcl
+if {[tree_setting TREE_GATE_SIZE ""] ne "" || [tree_setting TREE_VT ""] ne ""} {
+    tree_gate_masters [tree_setting TREE_GATE_SIZE 1] [tree_vt]
+}
 switch [tree_setting TREE_GATES none] {
     none {}
     centre {tree_gates_to_centre}
@@ -60,7 +63,7 @@ switch [tree_setting TREE_GATES none] {
 # BUFx12 alone, in the first flavour of the configuration. With two corners
 # loaded, the builder picks its dummy loads from the fast library, which has
 # no layout behind it, and stops (CTS-0118), so it gets none.
-set clock_buffer BUFx12_ASAP7_75t_$::env(PRIMARY_VT_TAG)
+set clock_buffer BUFx12_ASAP7_75t_[tree_vt]
 repair_clock_inverters
 #
 # Leaves of at most 20 registers within 25 um: with the builder's own choice
@@ -144,6 +147,13 @@ foreach {pin port} $macro_pins {
     }
     puts [format "SRAM clock: %s on %s through its own buffer, %.1f um from the nearest leaf driver" \
         [[$pin getInst] getName] [$nearest getName] [ord::dbu_to_microns $nearest_distance]]
+}
+
+# Leaves sized to their load, by the tree plan; all BUFx12 unless TREE_LEAVES is sized
+switch [tree_setting TREE_LEAVES none] {
+    none {}
+    sized {tree_leaves_sized [tree_setting TREE_LEAF_VT [tree_vt]] 40.0}
+    default {error "tree plan: TREE_LEAVES is none or sized"}
 }
 
 # Gated branches to the ungated registers' mean arrival

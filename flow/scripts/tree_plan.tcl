@@ -1,8 +1,9 @@
 # Clock tree plans, chosen in the tree stage by the environment
-# Sourced by cts.tcl. With neither setting given, the tree is built as in
+# Sourced by cts.tcl. With no setting given, the tree is built as in
 # release 1.1 and nothing here changes the database. The settings were
 # judged at the tree stage on the placement of run signoff_8 (runs cts_8 to
-# cts_12); none is on in the flow yet.
+# cts_22, runs/tree_1.rst and runs/tree_2.rst); mk/backend.mk gives the
+# plan of run cts_21.
 #
 # TREE_ROOT_BUFFER=1: a root buffer beside each clock pin, put in once the
 #   tree is built (tree_root_buffer).
@@ -11,12 +12,138 @@
 # TREE_GATES=clone: each clock gate cloned for each group of at most
 #   TREE_GATE_GROUP registers (24 unless given), before the tree is built
 #   (tree_gates_cloned).
+# TREE_VT=SL: the tree's buffers, its balance buffers and the clock gates in
+#   that flavour (tree_vt); the configuration's first flavour unless given,
+#   and the gates then keep the flavour that the RTL gives them.
+# TREE_GATE_SIZE=N: each clock gate swapped to ICGxN before the tree is
+#   built (tree_gate_masters); as synthesized unless given.
+# TREE_LEAVES=sized: each leaf buffer of the built tree takes the smallest
+#   buffer whose slew at its register clock pins stays within 40 ps at SS,
+#   in the flavour TREE_LEAF_VT (that of the tree unless given)
+#   (tree_leaves_sized).
 
 proc tree_setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
         return $::env($name)
     }
     return $default
+}
+
+# Flavour of the tree's cells
+proc tree_vt {} {
+    return [tree_setting TREE_VT $::env(PRIMARY_VT_TAG)]
+}
+
+# Clock gate masters
+# The RTL's gate is ICGx1_ASAP7_75t_R: a regular-threshold cell of the
+# smallest size, where the tree's buffers are BUFx12 of the first flavour.
+# On the tree of run signoff_8 it drove the root of its branch with 104 ps
+# of slew at SS (tree_gates_to_centre). Each gate takes the size and
+# flavour given; the pins are the same in every ICG master of the kit.
+proc tree_gate_masters {size vt} {
+    set name ICGx${size}_ASAP7_75t_$vt
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+        error "tree plan: no master $name"
+    }
+    set swapped 0
+    foreach inst [tree_gates] {
+        if {[[$inst getMaster] getName] ne $name} {
+            if {![$inst swapMaster $master]} {
+                error "tree plan: [$inst getName] cannot take $name"
+            }
+            incr swapped
+        }
+    }
+    detailed_placement
+    puts "Tree plan: $swapped clock gates now $name"
+}
+
+# Leaves sized to their load
+# The builder makes every cell of the tree a BUFx12 (368 fF of drive limit),
+# and on the tree of run signoff_8 a leaf drove about 12 register clock pins
+# within 25 um, some 15 fF. The leaves are about 1,000 of the tree's 1,260
+# cells and switch every cycle, so their size is most of the clock power.
+# Each leaf takes the smallest master of the list whose worst slew at its
+# register clock pins stays within LIMIT ps at SS by placement estimates
+# (sign-off's limit is 60 ps at TT); BUFx12 where none does.
+proc tree_leaves {} {
+    set registers {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        dict set registers [sta::sta_to_db_pin $pin] $pin
+    }
+    set leaves {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            if {![dict exists $registers $iterm]} {
+                set pins {}
+                break
+            }
+            lappend pins [dict get $registers $iterm]
+        }
+        if {[llength $pins] > 0} {
+            lappend leaves [list $inst $pins]
+        }
+    }
+    return $leaves
+}
+
+proc tree_leaf_slew {pins} {
+    set worst 0.0
+    foreach pin $pins {
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    return $worst
+}
+
+proc tree_leaves_sized {vt limit} {
+    set db [ord::get_db]
+    set sizes {BUFx4 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12}
+    set masters {}
+    foreach size $sizes {
+        set master [$db findMaster ${size}_ASAP7_75t_$vt]
+        if {$master eq "NULL"} {
+            error "tree plan: no master ${size}_ASAP7_75t_$vt"
+        }
+        lappend masters $master
+    }
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set counts {}
+    set leaves [tree_leaves]
+    foreach leaf $leaves {
+        lassign $leaf inst pins
+        set original [$inst getMaster]
+        set chosen ""
+        foreach master $masters {
+            if {![$inst swapMaster $master]} {
+                error "tree plan: [$inst getName] cannot take [$master getName]"
+            }
+            if {[tree_leaf_slew $pins] <= $limit} {
+                set chosen $master
+                break
+            }
+        }
+        if {$chosen eq ""} {
+            $inst swapMaster $original
+            set chosen $original
+        }
+        dict incr counts [regsub {_ASAP7_75t_.*$} [$chosen getName] {}]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    puts "Tree plan: [llength $leaves] leaves sized for $limit ps at SS: $counts"
 }
 
 # Root buffer at a clock port
