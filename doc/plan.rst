@@ -421,8 +421,11 @@ each other in length.
 Clock tree
 ----------
 
-Each clock has its own tree from its pin. The tree is built in six steps, and the table
-gives the runs that set each one.
+Each clock has its own tree from its pin. The tree is built in nine steps, and the table
+gives the runs that set each one. The cell choices of the gates, the tree and the leaves,
+the root buffer and the gates' place are the tree plan of run ``cts_21``
+(``flow/scripts/tree_plan.tcl``, settings in ``mk/backend.mk``); empty settings build the
+tree of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -431,13 +434,23 @@ gives the runs that set each one.
    * - Step
      - What it does
      - Set by
+   * - Clock gates
+     - each gate an ``ICGx3`` in SLVT, moved to the centre of its registers
+     - runs ``cts_9``, ``cts_18``
    * - Tree
-     - ``BUFx12`` root and buffers, leaves of at most 20 registers within 25 um, no dummy
-       loads
-     - runs ``cts_6``, ``cts_7``
+     - ``BUFx12`` root and buffers in SLVT, leaves of at most 20 registers within 25 um, no
+       dummy loads
+     - runs ``cts_6``, ``cts_7``, ``cts_17``
+   * - Root buffer
+     - a ``BUFx12`` beside each clock pin, ahead of the builder's root
+     - run ``cts_8``
    * - SRAM clocks
-     - each bank on its own ``BUFx12``, hung three levels above the nearest leaf
+     - each bank on its own buffer, hung three levels above the nearest leaf
      - runs ``cts_3``, ``cts_5``, ``cts_7``
+   * - Leaves
+     - each leaf, and each bank's buffer, the smallest LVT buffer that keeps its clock pins
+       within 40 ps of slew at SS
+     - runs ``cts_20``, ``cts_21``
    * - Gated branches
      - buffers ahead of a clock gate whose branch is more than 8 ps early
      - runs ``cts_1``, ``cts_2``
@@ -455,9 +468,12 @@ gives the runs that set each one.
 Tree
 ~~~~
 
-The SRAM clock pins are taken off the tree first, because the builder puts macros on a
-separate tree and balances it apart from the registers. The builder then uses ``BUFx12``
-of the first flavour alone. With two corners loaded it would pick its dummy loads from the
+The clock gates are made ``ICGx3`` in SLVT and moved to the centre of their registers
+before the tree is built. The RTL's gate is ``ICGx1_ASAP7_75t_R``; placed beside its enable
+logic, one drove 30 um of wire to the root of its branch, 64 ps with 104 ps of slew at SS
+(run ``tree_1``). The SRAM clock pins are taken off the tree next, because the builder puts
+macros on a separate tree and balances it apart from the registers. The builder then uses
+``BUFx12`` in SLVT alone. With two corners loaded it would pick its dummy loads from the
 fast library, which has no layout behind it, and stop (CTS-0118), so it gets none. With
 the builder's own clustering (30 registers within 50 um) a leaf in the thin pass-through
 bands or the edge columns spanned up to 50 um, and one such leaf took 45 ps at FF, so the
@@ -466,15 +482,31 @@ steps below, this took the functional hold endpoints before repair from 4,940 to
 and the ungated mean arrival at SS rose from 474 to 501 ps (runs ``cts_6`` and ``cts_7``).
 The release run of commit ``0655b32`` also passed ``-balance_levels``, which this
 OpenROAD reports as obsolete (CTS-0132) and ignores (run ``cts_2``), so the flag was
-dropped afterwards. The branches are balanced by the step below instead. The tree is routed on M4 to M7, and the stages from the tree on estimate clock
-wires as M5 (19 ohm/um) and not at the platform's 51 ohm/um, which is near M2.
+dropped afterwards. The branches are balanced by the step below instead. The tree is
+routed on M4 to M7, and the stages from the tree on estimate clock wires as M5
+(19 ohm/um) and not at the platform's 51 ohm/um, which is near M2.
+
+The builder pads every branch to the latest one, and the balance step pads early gated
+branches to the ungated mean, so the mean arrival is that of the latest branches, the
+gated egress stages. Their delay is what the cells make of it: with the tree and gates in
+SLVT and the gates as ``ICGx3``, the port registers' mean arrival at the tree stage fell
+from 432.7 to 352.5 ps by estimate (runs ``cts_9`` and ``cts_18``). An SLVT buffer costs
+internal power, and the 862 leaves, which drive about 12 register clock pins each within
+25 um (some 15 fF), are most of the tree. They are sized to their load after the tree is
+built, in LVT: in run ``cts_21`` 424 became ``BUFx4``, 291 ``BUFx6f``, 77 ``BUFx4f`` and
+70 larger, and clock power by estimate fell from 8.82 to 5.71 mW, 0.77 mW under the tree
+of release 1.1, for 4 ps of mean arrival (``runs/tree_2.rst``).
+
+A ``BUFx12`` beside the ``clk`` pin takes the 130 um of wire to the builder's root at the
+centre off the specification's ``BUFx2`` driver, which carried it with 220 ps of slew: 57 ps
+off every register by estimate (run ``cts_8``).
 
 SRAM clock buffers
 ~~~~~~~~~~~~~~~~~~
 
 Each bank hangs on the net three buffer levels above the leaf nearest its clock pin, among
-the leaves that reach its clock port through buffers alone, through a dedicated ``BUFx12``
-beside the pin (``sram_clkbuf``). The bank is then clocked about two buffers ahead of the
+the leaves that reach its clock port through buffers alone, through a dedicated buffer
+beside the pin (``sram_clkbuf``), a ``BUFx8`` once sized with the leaves. The bank is then clocked about two buffers ahead of the
 flops around it. Its inputs need 55 ps of hold with the derate, and hung one level up,
 1,160 of them were short by up to 68 ps at FF before repair (run ``cts_6``). Three levels
 up, with the smaller leaves, left none (run ``cts_7``). The earlier clock costs only input

@@ -45,3 +45,9 @@ cts_15,cts (stopped),,,,,,,,2,"cts_9 with leaves of 30 within 35 um: ungated mea
 cts_14b,cts,0.0120,0.000,0.0049,,,,4904,4,"cts_14 with the port balance step making early registers' own buffers itself (no insert_buffer): ran through, 57 such buffers, mean 438.0 ps; the tree stage with no plan set still equals signoff_8's 4_cts.odb byte for byte"
 cts_16,cts (stopped),,,,,,,,4,"cts_9 with port input registers early (TREE_INPUTS_EARLY=1): 0 of 94 input-only leaves kept one buffer further up, since one BUFx12 (about 35 ps) takes them beyond 22 ps of the port mean; stopped after that step"
 mutants_1,function,,,,,,,,2,"extra bench tests/egress_hold_tb.sv (egress outputs held while TVALID is low), run test=tags: mutant 96 caught, control draw 20 of 20 (19 of 20 before); with test=workload it still survived"
+cts_17,cts,0.0156,0.000,0.0047,,,19933,3326,4,"cts_9 with the tree, its balance buffers and the clock gates in SLVT (TREE_VT=SL): mean 369.8 ps at SS by estimate, clock power 8.91 mW (tree_1 6.48), 115 balance buffers"
+cts_18,cts,0.0171,0.000,0.0041,,,19939,3400,4,"cts_17 with the gates as ICGx3 (TREE_GATE_SIZE=3): mean 352.5 ps, clock power 8.82 mW"
+cts_19,cts,0.0111,0.000,0.0043,,,19975,3696,4,"cts_9 with the gates as ICGx3 in LVT: mean 414.4 ps, clock power 6.57 mW"
+cts_20,cts,0.0189,0.000,0.0023,,,19827,3240,4,"cts_18 with leaves sized to their load for 40 ps at SS in SLVT (TREE_LEAVES=sized): mean 352.2 ps, clock power 6.20 mW; a first attempt stopped with EST-0104 (sizing before the SRAM buffers' insert_buffer)"
+cts_21,cts,0.0106,0.000,0.0045,,,19837,3307,4,"cts_18 with leaves sized in LVT (TREE_LEAF_VT=L; 424 BUFx4, 291 BUFx6f, 77 BUFx4f, 70 larger): mean 356.5 ps, 3076 func hold endpoints, clock power 5.71 mW; the plan taken into the flow at ea1405c"
+cts_22,cts,0.0107,0.000,0.0044,,,19868,3604,4,"cts_19 with leaves sized in LVT: mean 409.4 ps, clock power 5.08 mW"
