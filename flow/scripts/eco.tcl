@@ -272,6 +272,141 @@ proc mend_hold {mode margin hold_cells} {
 }
 mend_hold shift 3 $hold_cells
 mend_hold func 3 $hold_cells
+
+# Slew mend
+# repair_design can leave a pin over the limit on the extraction: in the
+# release run of commit ea1405c the tree stage had moved the clock gates to
+# the centre of their registers, and the scan-enable net of
+# u_port0.u_egress.u_output_gate then ran 60 um past its other loads to that
+# gate. Its SE pin read 329.9 ps after repair_design on the flow's extraction
+# and 329.8 ps in sign-off (limit 320), and the net's other pins on the way
+# 289 to 302 ps. While a signal pin lies over 90% of the limit, the worst one
+# and the pins of its net within 25 um of it get a buffer of their own beside
+# the net's driver, the smallest of the list that brings both nets under
+# that, and the pins are timed again. A pin that no buffer brings under is
+# listed; sign-off then judges it.
+proc slew_pins_over {threshold} {
+    global block
+    set over {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            if {$slew > $threshold} {
+                lappend over [list $iterm $slew]
+            }
+        }
+    }
+    return [lsort -real -decreasing -index 1 $over]
+}
+proc slew_net_worst {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+    }
+    return $worst
+}
+proc slew_eco_names {block} {
+    set names {}
+    foreach inst [$block getInsts] {
+        if {[string match slew_eco* [$inst getName]]} {
+            lappend names [$inst getName]
+        }
+    }
+    return $names
+}
+proc mend_slew {limit cells rounds} {
+    global block
+    read_mode shift
+    set threshold [expr {0.9 * $limit}]
+    set mended 0
+    set left {}
+    set tried {}
+    for {set round 0} {$round < $rounds} {incr round} {
+        set over {}
+        foreach entry [slew_pins_over $threshold] {
+            set iterm [lindex $entry 0]
+            if {[[$iterm getNet] getName] ni $tried} {
+                lappend over $entry
+            }
+        }
+        if {[llength $over] == 0} {
+            break
+        }
+        lassign [lindex $over 0] worst slew
+        set net [$worst getNet]
+        set name "[[$worst getInst] getName]/[[$worst getMTerm] getName]"
+        lappend tried [$net getName]
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            lappend left [format "%s (%.1f ps, driven by a port)" $name $slew]
+            continue
+        }
+        lassign [$worst getAvgXY] found wx wy
+        set reach [ord::microns_to_dbu 25.0]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                if {abs($x - $wx) + abs($y - $wy) <= $reach} {
+                    lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                }
+            }
+        }
+        lassign [$driver getAvgXY] found dx dy
+        set names_before [slew_eco_names $block]
+        insert_buffer -buffer_cell [lindex $cells 0] -load_pins $loads \
+            -location [list [ord::dbu_to_microns $dx] [ord::dbu_to_microns $dy]] \
+            -buffer_name slew_eco -net_name slew_eco_net
+        set new_insts {}
+        foreach inst_name [slew_eco_names $block] {
+            if {$inst_name ni $names_before} {
+                lappend new_insts [$block findInst $inst_name]
+            }
+        }
+        if {[llength $new_insts] != 1} {
+            error "slew mend: [llength $new_insts] cells inserted for $name, expected one"
+        }
+        set db_inst [lindex $new_insts 0]
+        estimate_inst_nets $db_inst
+        set out_net [[$db_inst findITerm Y] getNet]
+        set kept ""
+        foreach cell $cells {
+            if {[[$db_inst getMaster] getName] ne $cell} {
+                replace_cell [$db_inst getName] $cell
+            }
+            set after [expr {max([slew_net_worst $net], [slew_net_worst $out_net])}]
+            set kept $cell
+            if {$after <= $threshold} {
+                break
+            }
+        }
+        puts [format "Slew mend: %s %.1f ps; %d pins of its net on %s beside the driver, %.1f ps worst on both nets" \
+            $name $slew [llength $loads] $kept $after]
+        if {$after <= $threshold} {
+            incr mended
+        } else {
+            lappend left [format "%s (%.1f ps with %s)" $name $after $kept]
+        }
+    }
+    puts "Slew mend: $mended nets mended, [llength $left] left: [join $left {, }]"
+    read_mode func
+}
+mend_slew 320.0 {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} 8
+report_check_types -max_slew -max_capacitance -violators
+
 report_corner_timing 6_eco_mended_func
 read_mode shift
 report_corner_timing 6_eco_mended_shift
