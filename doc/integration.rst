@@ -11,10 +11,11 @@ views. What the block does at its ports is specified in the interface specificat
 Outline and pins
 ----------------
 
-Every figure in these notes is of release 1.1 (commit ``21e8c31``), from its release run
-``signoff_8`` (``runs/signoff_8.rst``), unless it names another run.
+Every figure in these notes is of release 1.2 (flow of commit ``0691bd2``), from its
+release run ``signoff_10`` (``runs/signoff_9.rst``), unless it names another run. The
+notes of release 1.1 are in this file as of commit ``21e8c31``.
 
-The block is a rectangle of 157.788 by 251.370 um (run ``signoff_8``) with its origin at
+The block is a rectangle of 157.788 by 251.370 um (run ``signoff_10``) with its origin at
 the south-west corner. The core is inset by 1.08 um on each side, which leaves the
 155.628 by 249.210 um of the plan. Each signal pin is a rectangle 0.024 um wide and
 0.192 um deep that touches its edge, and neighbouring pins are 0.192 um (four tracks)
@@ -63,14 +64,18 @@ chip need not relate them.
 
 Each clock has a tree of its own inside the block. Its insertion delay, the mean arrival
 at the block's registers measured from the clock pin in the functional mode with
-sign-off's extraction (run ``signoff_8``, sign-off's ``clock_arrival`` figures), is:
+sign-off's extraction (run ``signoff_10``, sign-off's ``clock_arrival`` figures), is:
 
 ======  ========  ========  ========
 Clock   SS        TT        FF
 ======  ========  ========  ========
-clk     458.7 ps  334.6 ps  266.6 ps
-hclk    145.4 ps  104.7 ps  82.0 ps
+clk     339.3 ps  266.6 ps  226.4 ps
+hclk    129.4 ps  96.8 ps   78.8 ps
 ======  ========  ========  ========
+
+In release 1.2 the tree's buffers and clock gates are SLVT and its leaves LVT; the
+insertion delay of ``clk`` fell from 458.7 ps at SS in release 1.1, and the plan
+(Aulla-FTM plan, section Clock tree) gives the structure.
 
 The earliest and the latest register of each clock are in the timing models as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the clock pin, and the
@@ -79,9 +84,9 @@ The earliest and the latest register of each clock are in the timing models as t
 The chip's tree must deliver each clock to the block's pin earlier than to the chip's
 flops that exchange data with the block, by the insertion delay of the table. For
 example, if the switch flops that drive ``sw_eg0_tdata`` see a rising edge of ``clk`` at
-time T at SS, the block's ``clk`` pin must see it at T - 458.7 ps, and at T - 266.6 ps at
-FF: the lead differs by 192.1 ps between the corners, so the chip's tree must give it at
-each corner. The block's
+time T at SS, the block's ``clk`` pin must see it at T - 339.3 ps, and at T - 226.4 ps at
+FF: the lead differs by 112.9 ps between the corners, so the chip's tree must give it at
+each corner. In release 1.1 the leads were 458.7 and 266.6 ps. The block's
 registers then tick on average with the chip's flops, which is what the port
 budgets below assume. In an ideal-clock analysis at the chip, OpenSTA takes the tree from
 the clock tree path arcs of the model (the "macro clock tree delay" line of a path
@@ -93,8 +98,9 @@ Port budgets
 
 The registers on the block's port paths (3,667 of ``clk`` and 102 of ``hclk``, found as
 sign-off finds them, from the inputs' fanout and the outputs' fanin) are clocked within
-36.6 ps of their own mean at SS, 31.0 ps at TT and 26.3 ps at FF on ``clk`` (the
-furthest, ``u_pass_through.pass_out[232]``, early), and within 8.4 ps on ``hclk``. The
+32.2 ps of their own mean at SS (the furthest, ``u_pass_through.pass_out[266]``, early),
+30.0 ps at TT and 29.6 ps at FF (``u_port0.u_egress.out_tvalid``, late) on ``clk``, and
+within 3.0 ps on ``hclk``. The
 specification allows 50 ps.
 
 The block was closed with input and output delays that count from one register of each
@@ -134,16 +140,16 @@ Timing margins
 --------------
 
 Worst slack inside the block and at its ports under the budgets above, in ps, from
-``make timing-tables`` on sign-off's extraction (``runs/signoff_8_timing.rst``, which also
+``make timing-tables`` on sign-off's extraction (``runs/signoff_10_timing.rst``, which also
 gives TNS, failing counts and the worst path of each). No endpoint fails.
 
 =====  =====  ========  ========  ========  ========  ========  ========
 Mode   Clock  Setup SS  Setup TT  Setup FF  Hold SS   Hold TT   Hold FF
 =====  =====  ========  ========  ========  ========  ========  ========
-func   clk    23.4      215.4     291.2     3.1       6.5       1.9
-func   hclk   429.7     563.7     639.2     19.9      15.5      8.4
-shift  clk    158.7     376.6     495.1     3.1       6.5       1.9
-shift  hclk   453.6     579.7     650.6     19.9      15.5      8.4
+func   clk    31.0      226.6     297.5     5.1       6.6       0.7
+func   hclk   399.1     544.4     627.8     23.9      13.6      5.9
+shift  clk    188.5     404.0     502.7     5.1       6.6       0.7
+shift  hclk   464.8     588.1     659.0     23.9      13.6      5.9
 =====  =====  ========  ========  ========  ========  ========  ========
 
 The hold margins are those of the block alone. The block was not timed flat inside a
@@ -205,7 +211,7 @@ Chains   Clock   Flops a chain          Ports
 15       hclk    111                    ``scan_in[15]``, ``scan_out[15]``
 =======  ======  =====================  ========================
 
-In run ``signoff_8`` the chains hold 10,939 flops in all, 111 to 722 a chain, and
+In run ``signoff_10`` the chains hold 10,939 flops in all, 111 to 722 a chain, and
 ``make scan-shift`` shifted each through in a netlist simulation. The scan flops have only a QN
 output, so each flop inverts the bit that it passes on. The polarity of a chain from
 ``scan_in`` to ``scan_out`` therefore follows from its length and from any inverter on
@@ -245,25 +251,25 @@ figure is an estimate:
 
 - The specification's load, which is the hand-off figure: the standard cells at the
   workload's power from sign-off, each SRAM at the specification's fixed figure alone
-  (table below). The workload's peak is then 50.1 mW.
+  (table below). The workload's peak is then 49.2 mW.
 - Sign-off's load: the same cells, and each SRAM at the placeholder power of the kit's
   Liberty model (2.69 mW internal and 0.13 mW leakage for either size, 33.9 mW in all)
-  plus the fixed figure, as sign-off adds ``[power] macro_mw``. The peak is then 84.0 mW,
-  about 68% above the specification's.
+  plus the fixed figure, as sign-off adds ``[power] macro_mw``. The peak is then 83.2 mW,
+  about 69% above the specification's.
 
 =====================  ===========  ==========  ==========  ============================
 Load                   1.25 x peak  VDD         VSS         Source
 =====================  ===========  ==========  ==========  ============================
-specification's        62.6 mW      2.43%       2.42%       ``make ir-map``,
-                                    (16.99 mV)  (16.97 mV)  ``runs/signoff_8_ir.rst``
-sign-off's             105.0 mW     2.56%       2.69%       ``make ir-map``, ``runs/
-                                    (17.93 mV)  (18.86 mV)  signoff_8_ir_signoff_load.rst``
-sign-off's, at peak    84.0 mW      2.05%       2.16%       sign-off's ``ir`` check
-                                    (14.4 mV)   (15.1 mV)   (limit 2.4% at peak)
+specification's        61.6 mW      2.04%       1.77%       ``make ir-map``,
+                                    (14.29 mV)  (12.37 mV)  ``runs/signoff_10_ir.rst``
+sign-off's             103.9 mW     2.17%       2.04%       ``make ir-map``, ``runs/
+                                    (15.22 mV)  (14.25 mV)  signoff_10_ir_signoff_load.rst``
+sign-off's, at peak    83.2 mW      1.74%       1.63%       sign-off's ``ir`` check
+                                    (12.2 mV)   (11.4 mV)   (limit 2.4% at peak)
 =====================  ===========  ==========  ==========  ============================
 
 At the specification's load the chip's package, bumps and grid above the pads may
-therefore add at most 0.57% on ``VDD`` and 0.58% on ``VSS``. The worst drop lies at the
+therefore add at most 0.96% on ``VDD`` and 1.23% on ``VSS``. The worst drop lies at the
 south edge near x = 119 um, under the ``pass_in`` input buffers and the placement buffers
 of the first pass-through stage, which switch every cycle in the workload; the SRAMs add
 little there, so the two loads differ by less than 0.3% of the supply.
@@ -285,12 +291,12 @@ Power of the workload (``test=workload``, functional mode, TT, from sign-off's
 ==========================  ===============  =====================
 Group                       Sign-off's load  Specification's load
 ==========================  ===============  =====================
-Clock network               4.5 mW           4.5 mW
+Clock network               4.0 mW           4.0 mW
 Sequential cells            7.5 mW           7.5 mW
-Combinational cells         9.4 mW           9.4 mW
-Standard cells in all       21.3 mW          21.3 mW
+Combinational cells         9.0 mW           9.0 mW
+Standard cells in all       20.4 mW          20.4 mW
 SRAMs                       62.7 mW          28.8 mW
-Block                       84.0 mW          50.1 mW
+Block                       83.2 mW          49.2 mW
 ==========================  ===============  =====================
 
 Views
@@ -301,7 +307,7 @@ ECO round's (``6_eco``) when it has left one and otherwise ``6_final``. It needs
 sign-off's extraction of that same database, so sign-off must have judged it first. It
 stops when the extraction is missing, older than the database or of another database, and
 when a SPEF leaves a loaded driver of the database without parasitics. The release views
-come from ``6_eco`` of run ``signoff_8``.
+come from ``6_eco`` of run ``signoff_10``.
 
 ==================================  ====================================================
 File                                Contents
@@ -372,7 +378,7 @@ bus (``pass_in`` and ``pass_out`` for the functional models, ``scan_in`` and ``s
 for the shift models). It compares the pins of the abstract and the model and times the
 setup and hold of both paths with an ideal clock. ``make views-check-selftest`` shows
 that it fails on a truncated abstract, a truncated model and a missing model. The check
-of the release views is recorded in ``runs/signoff_8_views.rst``.
+of the release views is recorded in ``runs/signoff_10_views.rst``.
 
 Committed placement files
 -------------------------

@@ -495,7 +495,10 @@ internal power, and the 862 leaves, which drive about 12 register clock pins eac
 25 um (some 15 fF), are most of the tree. They are sized to their load after the tree is
 built, in LVT: in run ``cts_21`` 424 became ``BUFx4``, 291 ``BUFx6f``, 77 ``BUFx4f`` and
 70 larger, and clock power by estimate fell from 8.82 to 5.71 mW, 0.77 mW under the tree
-of release 1.1, for 4 ps of mean arrival (``runs/tree_2.rst``).
+of release 1.1, for 4 ps of mean arrival (``runs/tree_2.rst``). In sign-off of release
+1.2 (run ``signoff_10``) the mean arrival of ``clk`` at SS is 339.3 ps against 458.7 ps in
+release 1.1, the routed block has 3,857 hold cells against 5,041, and the clock network
+draws 3.97 mW of the workload's power against 4.48 mW.
 
 A ``BUFx12`` beside the ``clk`` pin takes the 130 um of wire to the builder's root at the
 centre off the specification's ``BUFx2`` driver, which carried it with 220 ps of slew: 57 ps
@@ -648,6 +651,16 @@ estimates made for it, which is the likely cause. After repair the round therefo
 the extraction again, gives every net that repair changed a placement estimate, and puts
 the smallest ``HB`` cell that brings each endpoint still within 3 ps of hold, at either
 corner, to the margin with setup kept at 3 ps or more, in front of it.
+
+Then the round mends slew. ``repair_design`` can leave a pin over the limit on the
+extraction: in run ``signoff_9`` the scan-enable net of a clock gate that the tree plan had
+moved to the centre of its registers ran 60 um past its other loads, and the gate's ``SE``
+pin read 329.9 ps after ``repair_design`` and 329.8 ps in sign-off, against 320 ps. While
+a signal pin lies over 90% of the limit, the worst one and the pins of its net within
+25 um of it get a buffer of their own beside the net's driver, the smallest of ``BUFx4f``,
+``BUFx6f`` and ``BUFx12f`` that brings both nets under 90%. In run ``signoff_10`` one
+``BUFx4f`` took that net to 148.3 ps by estimate, and sign-off's worst slew was then
+287.9 ps.
 
 The round's route can still move wires that the round did not change. In the release run
 of commit ``8bbed4f`` (run ``signoff_6``) the marker repair after the round's first pass

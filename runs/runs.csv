@@ -51,3 +51,6 @@ cts_19,cts,0.0111,0.000,0.0043,,,19975,3696,4,"cts_9 with the gates as ICGx3 in 
 cts_20,cts,0.0189,0.000,0.0023,,,19827,3240,4,"cts_18 with leaves sized to their load for 40 ps at SS in SLVT (TREE_LEAVES=sized): mean 352.2 ps, clock power 6.20 mW; a first attempt stopped with EST-0104 (sizing before the SRAM buffers' insert_buffer)"
 cts_21,cts,0.0106,0.000,0.0045,,,19837,3307,4,"cts_18 with leaves sized in LVT (TREE_LEAF_VT=L; 424 BUFx4, 291 BUFx6f, 77 BUFx4f, 70 larger): mean 356.5 ps, 3076 func hold endpoints, clock power 5.71 mW; the plan taken into the flow at ea1405c"
 cts_22,cts,0.0107,0.000,0.0044,,,19868,3604,4,"cts_19 with leaves sized in LVT: mean 409.4 ps, clock power 5.08 mW"
+signoff_9,eco (sign-off),0.0313,0.000,0.0014,0,0,19932,,157,"make signoff of ea1405c (tree plan of cts_21) in a clean clone beside the checkout, 2 h 37 min (route stage 60.7 min, ECO round 52.8 min, sign-off 15.6 min): SIGNOFF FAIL, 27 pass; electrical: u_port0.u_egress.u_output_gate.u_icg/SE at 329.8 ps (limit 320), the scan-enable net of a moved clock gate; clk mean arrival 339.2 ps at SS"
+signoff_10,eco (sign-off and release bars),0.0310,0.000,0.0007,0,0,19933,3857,,"the clone of signoff_9 moved to 0691bd2 (ECO round's slew mend), sign-off's folders emptied: ECO round 74.2 min, sign-off 18.4 min: SIGNOFF PASS, 28 pass incl. lock; clk mean arrival 339.3 / 266.6 / 226.4 ps, hclk 129.4 ps, standard-cell power 20.4 mW (clock 3.97), port registers 32.2 ps, clock-pin slew 39.0 ps; release 1.2"
+cts_23,cts,,,,,,,,4,"tree stage of the committed scripts at 0691bd2 with every tree-plan setting empty on signoff_8's 3_place.odb: 4_cts.odb equal byte for byte to that of signoff_8 (release 1.1's tree)"

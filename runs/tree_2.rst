@@ -79,7 +79,9 @@ at SS: +10.6 to +18.9 ps; hold after it: +2.3 ps (``cts_20`` at FF) and better.
 ``cts_21`` is the plan taken: of the plans that reach 350 ps with margin by this estimate
 (356.5 ps here, about 328 ps at sign-off by the ratio of ``signoff_8``), it has the least
 clock power. It is the default of ``mk/backend.mk`` from commit ``ea1405c``; empty
-settings build the tree of release 1.1.
+settings build the tree of release 1.1: run ``cts_23``, the tree stage of commit
+``0691bd2`` with every setting empty on the placement of ``signoff_8``, gave a
+``4_cts.odb`` equal byte for byte to that of ``signoff_8``.
 
 The first attempt at ``cts_20`` to ``cts_22`` stopped with ``EST-0104 inconsistent
 parasitics state``: the leaf sizing ran before the SRAMs were hung on the tree and left
@@ -130,3 +132,33 @@ sram_clkbuf   12     BUFx8 12   beside an SRAM's clock pin, sized with the leave
 The padding is still there: the builder's 56 delay buffers and 70 balance buffers remain,
 since the plan shortens every branch rather than the latest alone. Taking them out is the
 next lever (a tree whose gated and ungated branches are built to one latency).
+
+The plan at sign-off
+--------------------
+
+The release runs of the plan are ``signoff_9`` (commit ``ea1405c``) and ``signoff_10``
+(commit ``0691bd2``, the same stages up to ``6_final`` and an ECO round with the slew
+mend), in ``runs/signoff_9.rst``. Sign-off of ``6_eco`` of ``signoff_10`` against that of
+``signoff_8`` (release 1.1, whose figures equal those of ``signoff_7``):
+
+====================================  =========  ==========  ==============
+Figure                                signoff_8  signoff_10  Target
+====================================  =========  ==========  ==============
+``clk`` mean arrival, SS              458.7 ps   339.3 ps    at most 350 ps
+``clk`` mean arrival, TT / FF         334.6 /    266.6 /
+                                      266.6 ps   226.4 ps
+``hclk`` mean arrival, SS             145.4 ps   129.4 ps    at most 145 ps
+hold cells in the routed block        5,041      3,857       at most 4,000
+standard-cell power                   21.3 mW    20.4 mW     below 21.3 mW
+  clock                               4.48 mW    3.97 mW
+  sequential                          7.45 mW    7.47 mW
+  combinational                       9.36 mW    9.01 mW
+port registers from their mean, SS    36.6 ps    32.2 ps     at most 50 ps
+clock-pin slew, TT                    46.3 ps    39.0 ps     at most 60 ps
+====================================  =========  ==========  ==============
+
+Sign-off's extraction read 339.3 ps where the tree stage's estimate read 356.5 ps, a ratio
+of 0.95 against 0.92 for the tree of release 1.1 (458.7 against 498.4 ps), so the 328 ps
+that the old ratio promised came out 11 ps higher; 10.7 ps of margin to the target remain.
+The lead that the chip's tree gives ``clk`` now differs by 112.9 ps between SS
+and FF, against 192.1 ps.

@@ -8,48 +8,61 @@ delay, and per-group delay histograms, in twelve SRAM macros. A 576-bit bus of t
 neighbouring slice crosses it through two register stages, and a 32-bit AHB-Lite port on
 its own clock configures it and reads the counters. It is built flat in ASAP7 at 1.0 GHz.
 
-<img src="runs/signoff_7_floorplan.png" width="180" alt="Placed cells and macros of release 1.1: two rows of six SRAMs, the stream band between them, and the pass-through stages in thin bands along the south and north edges">
+<img src="runs/signoff_10_floorplan.png" width="180" alt="Placed cells and macros of release 1.2: two rows of six SRAMs, the stream band between them, and the pass-through stages in thin bands along the south and north edges">
 
-The picture shows the cells and macros of the routed design of release 1.1 (run
-`signoff_8`), without wires (south at the bottom). `make pictures` in that run gave the
-same files, byte for byte, as in run `signoff_7`, whose names they keep. The two bank rows
-of six SRAMs face each other across the stream band, the first pass-through stage sits in
-the thin band along the south edge and the second in the band along the north edge. The
-routed picture and the congestion map are `runs/signoff_7.png` and
-`runs/signoff_7_congestion.png`.
+The picture shows the cells and macros of the routed design of release 1.2 (run
+`signoff_10`), without wires (south at the bottom). The two bank rows of six SRAMs face
+each other across the stream band, the first pass-through stage sits in the thin band
+along the south edge and the second in the band along the north edge. The routed picture
+and the congestion map are `runs/signoff_10.png` and `runs/signoff_10_congestion.png`.
 
 ## Targets and results
 
-Signed off and released: release 1.1 is commit `21e8c31`. Its release run `signoff_8`, a
-clean `make signoff` in a clone beside the checkout, ended in `SIGNOFF PASS` in 2 h 25 min
-from RTL to sign-off and views on this machine, and `make release-bars` then passed on the
-same database (`runs/signoff_8.rst`). Sign-off judged `6_eco` (the routed database after
-one ECO round) in both modes at SS, TT and FF: 28 checks pass, the lock among them, and six
-have nothing to judge (frozen, antenna, rebuilt, levels, faults, record). `signoff/pending`
-is empty. The figures below are from run `signoff_8` unless the row names another run; they
-equal those of run `signoff_7` (commit `479df0c`), whose flow is the same. The RTL is frozen
-at `772148b`, and the bench and its data are locked.
+Signed off and released: release 1.2, whose flow is that of commit `0691bd2`. Its
+database comes from the release runs `signoff_9` and `signoff_10` (`runs/signoff_9.rst`):
+`make signoff` of commit `ea1405c` in a clean clone beside the checkout built every stage
+to GDS in 2 h 37 min and failed sign-off on one pin's slew (`signoff_9`); the clone, moved
+to `0691bd2` (the ECO round's slew mend, no other stage input changed) with sign-off's
+folders emptied, ran the ECO round, sign-off and views again (`signoff_10`), and ended in
+`SIGNOFF PASS`; `make release-bars` then passed on the same database. Sign-off judged
+`6_eco` (the routed database after one ECO round) in both modes at SS, TT and FF: 28
+checks pass, the lock among them, and six have nothing to judge (frozen, antenna,
+rebuilt, levels, faults, record). `signoff/pending` is empty. No clean `make signoff` of
+`0691bd2` from an empty build folder was run. The figures below are from run `signoff_10`
+unless the row names another run. The RTL is frozen at `772148b`, and the bench and its
+data are locked. Release 1.1 (commit `21e8c31`, run `signoff_8`) stays buildable from its
+checkout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | met, +23.4 ps worst setup slack | `signoff_8` |
-| Hold at every corner | met | met: +3.1 ps at SS, +6.5 ps at TT, +1.9 ps at FF | `signoff_8` |
-| Fabric clock | 250 MHz | met | `signoff_8` |
-| Scan shift | 100 MHz | met at every corner (setup +158.7 ps at SS) | `signoff_8` |
-| Port registers against the mean clock arrival | within 50 ps | 36.6 ps at SS (`u_pass_through.pass_out[232]`, early), 0 of 3,667 over | `signoff_8` |
-| Clock-pin slew | at most 60 ps | met, 46.3 ps at TT | `signoff_8` |
-| Signal slew | at most 0.32 ns | met, 308.5 ps worst (FF) | `signoff_7` |
-| Sustained updates per path | 1 every 2 cycles | 2.000 cycles per update | `signoff_8` (bench `test=workload`) |
-| Instances | about 48,000 | 35,723 after synthesis at `STAGES` 8; 47,288 standard cells routed, 5,041 of them hold cells | `signoff_8` |
-| Outline at RTL freeze | 157.788 x 251.370 um | met (locked goal `die_area_um2`) | `signoff_8` |
-| Utilization at RTL freeze | 48% | 48.5% at floorplan after the scan swap, 52.0% placed and routed | `signoff_7` |
-| SLVT share | at most 25% of instances | 3.4% of standard cells (1,606 of 47,288) | `make slvt-share` in `signoff_7` |
-| Static IR drop per rail | at most 3% at 1.25 x peak (2.4% at peak) | at 1.25 x peak at the specification's load (62.6 mW): 2.43% on VDD, 2.42% on VSS (`make ir-map`, an estimate); at sign-off's load at peak (84.0 mW): 2.05% on VDD, 2.16% on VSS (the `ir` check) | `signoff_8` |
-| Power, workload | none | sign-off's load 84.0 mW: standard cells 21.3 mW (clock 4.5, sequential 7.5, combinational 9.4) and SRAMs 62.7 mW (33.9 mW of the kit model's placeholder and 28.8 mW of the specification's fixed figures); the specification's load, each SRAM at its fixed figure alone: 50.1 mW | `signoff_8` |
-| Signal layers | M1 to M7 | routed on M2 to M7, no router marker | `signoff_8` |
-| DRC, LVS | clean | clean (LVS traces pins, the kit has no device deck) | `signoff_8` |
-| Scan | every flop | 16 chains, all shift correctly | `make scan-shift` in `signoff_8` |
-| `make signoff` run time | one session, about 5 h | 2 h 25 min (route stage 57.5 min, ECO round about 46 min, sign-off 15.6 min) | `signoff_8` |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | met, +31.0 ps worst setup slack | `signoff_10` |
+| Hold at every corner | met | met: +5.1 ps at SS, +6.6 ps at TT, +0.7 ps at FF | `signoff_10` |
+| Fabric clock | 250 MHz | met | `signoff_10` |
+| Scan shift | 100 MHz | met at every corner (setup +188.5 ps at SS) | `signoff_10` |
+| Port registers against the mean clock arrival | within 50 ps | 32.2 ps at SS (`u_pass_through.pass_out[266]`, early), 0 of 3,667 over | `signoff_10` |
+| Clock-pin slew | at most 60 ps | met, 39.0 ps at TT | `signoff_10` |
+| Signal slew | at most 0.32 ns | met, 287.9 ps worst (SS and FF); 329.8 ps on one pin in `signoff_9`, which failed | `signoff_10` |
+| Sustained updates per path | 1 every 2 cycles | 2.000 cycles per update | `signoff_10` (bench `test=workload`) |
+| Instances | about 48,000 | 35,723 after synthesis at `STAGES` 8; 46,069 standard cells routed, 3,857 of them hold cells | `signoff_10` |
+| Outline at RTL freeze | 157.788 x 251.370 um | met (locked goal `die_area_um2`) | `signoff_10` |
+| Utilization at RTL freeze | 48% | 48.5% at floorplan after the scan swap (`signoff_7`), 51.4% placed and routed | `signoff_10` |
+| SLVT share | at most 25% of instances | 4.4% of standard cells (2,041 of 46,069; the clock tree is SLVT but for its leaves) | `make slvt-share` in `signoff_10` |
+| Static IR drop per rail | at most 3% at 1.25 x peak (2.4% at peak) | at 1.25 x peak at the specification's load (61.6 mW): 2.04% on VDD, 1.77% on VSS (`make ir-map`, an estimate); at sign-off's load at peak (83.2 mW): 1.74% on VDD, 1.63% on VSS (the `ir` check) | `signoff_10` |
+| Power, workload | none | sign-off's load 83.2 mW: standard cells 20.4 mW (clock 4.0, sequential 7.5, combinational 9.0) and SRAMs 62.7 mW (33.9 mW of the kit model's placeholder and 28.8 mW of the specification's fixed figures); the specification's load, each SRAM at its fixed figure alone: 49.2 mW | `signoff_10` |
+| Signal layers | M1 to M7 | routed on M2 to M7, no router marker | `signoff_10` |
+| DRC, LVS | clean | clean (LVS traces pins, the kit has no device deck) | `signoff_10` |
+| Scan | every flop | 16 chains, all shift correctly | `make scan-shift` in `signoff_10` |
+| `make signoff` run time | one session, about 5 h | about 3 h 5 min from `signoff_9`'s stages up to `6_final` (1 h 10 min) and `signoff_10`'s ECO round (74 min), sign-off (18.4 min), own checks and views; `signoff_9` alone took 2 h 37 min | `signoff_9`, `signoff_10` |
+
+Clock tree of release 1.2 against release 1.1, by sign-off (runs `signoff_8` and
+`signoff_10`; the targets of the clock tree work, `runs/tree_2.rst`):
+
+| Figure | Release 1.1 | Release 1.2 | Target |
+|---|---|---|---|
+| `clk` mean arrival at SS / TT / FF | 458.7 / 334.6 / 266.6 ps | 339.3 / 266.6 / 226.4 ps | at most 350 ps at SS |
+| `hclk` mean arrival at SS | 145.4 ps | 129.4 ps | not above 145 ps |
+| Hold cells in the routed block | 5,041 | 3,857 | at most 4,000 |
+| Standard-cell power (clock, sequential, combinational) | 21.3 mW (4.48, 7.45, 9.36) | 20.4 mW (3.97, 7.47, 9.01) | below 21.3 mW |
 
 The bench passes all runs on the RTL and on both netlists. Coverage and mutants pass in
 sign-off. The own four-state check after reset passes.
@@ -66,27 +79,45 @@ Closed:
   `make eco-timing-selftest`), each shown to fail on a damaged input.
 - Sign-off: `SIGNOFF PASS` from clean `make signoff` runs beside the checkout, `signoff_7`
   (commit `479df0c`, 2 h 47 min) and `signoff_8` (commit `21e8c31`, 2 h 25 min), with the
-  same figures.
+  same figures; and for release 1.2 from run `signoff_10` (commit `0691bd2`), which redid
+  the ECO round and what follows on the stages of the clean run `signoff_9` (commit
+  `ea1405c`, failed on one pin's slew), `runs/signoff_9.rst`.
 - Release bars: `make release-bars` runs `signoff run --release` on the database that
   `make signoff` judged, with its own `--out`; it passed on `6_eco` of `signoff_8`
-  (`runs/signoff_8.rst`).
-- Release 1.1 and its hand-off reports, all of `6_eco` of `signoff_8`: IR map at both
-  loads (`runs/signoff_8_ir.rst`, `runs/signoff_8_ir_signoff_load.rst`), timing tables
-  (`runs/signoff_8_timing.rst`), views and their read-back (`runs/signoff_8_views.rst`),
-  and the integration notes (`doc/integration.rst`).
+  (`runs/signoff_8.rst`) and of `signoff_10` (`runs/signoff_9.rst`).
+- Release 1.2 and its hand-off reports, all of `6_eco` of `signoff_10`: IR map at both
+  loads (`runs/signoff_10_ir.rst`, `runs/signoff_10_ir_signoff_load.rst`), timing tables
+  (`runs/signoff_10_timing.rst`), views and their read-back (`runs/signoff_10_views.rst`),
+  and the integration notes (`doc/integration.rst`). Those of release 1.1 stay under
+  `runs/signoff_8_*`.
+- Clock tree recovery (issue of release 1.2): the tree was read (`make tree-table`,
+  `runs/tree_1.rst`), fifteen plans were judged at the tree stage (runs `cts_8` to
+  `cts_22`, `runs/tree_1.rst`, `runs/tree_2.rst`), and the plan of `cts_21` is in the
+  flow: a root buffer beside the `clk` pin, the clock gates as `ICGx3` in SLVT at the
+  centre of their registers, the tree in SLVT and its leaves sized to their load in LVT
+  (`flow/scripts/tree_plan.tcl`, settings in `mk/backend.mk`). In sign-off of
+  `signoff_10`: `clk` mean arrival 339.3 ps at SS (458.7 in release 1.1), `hclk` 129.4 ps,
+  3,857 hold cells (5,041), standard-cell power 20.4 mW (21.3), port registers within
+  32.2 ps, clock-pin slew 39.0 ps. Every target of the issue is met.
+- Hold cells against the plan's 5,000: 3,857 in `signoff_10`. By the class of the worst
+  hold path through each (3,669 on `6_final`), the egress stage-to-stage paths hold 1,608
+  and the port inputs 1,711 (`pass` 791, `sw` 637); `runs/signoff_9.rst`.
+- Slew after the ECO round: the round mends a pin over 90% of the limit on the extraction
+  with a buffer beside its net's driver (`flow/scripts/eco.tcl`), since `repair_design`
+  left a moved clock gate's scan-enable pin at 329.8 ps in `signoff_9`.
 - Flow against sign-off: the route, ECO and finish stages read the constraints after the
-  parasitics; in `signoff_8` the finish stage read +23.4 ps setup and +2.9 / +1.9 ps hold
-  at SS / FF, sign-off +23.4 ps and +3.1 / +1.9 ps.
+  parasitics; in `signoff_10` the finish stage of `6_eco` read +31.0 ps setup and +4.9 /
+  +0.7 ps hold at SS / FF, sign-off +31.0 ps and +5.1 / +0.7 ps.
 - The ECO round's view: its hold repair's own timing parted from the extraction (run
   `ecoview_1`); the round reads the extraction again after repair and mends what is left
   with a delay cell, and repeats from `6_eco` while a miss is left (one round was enough in
   `signoff_7` and `signoff_8`).
 - Registers on port paths: the tree stage and the ECO round take the timer's set of them,
   sign-off's 3,667 registers of `clk`, and hold them near their own mean
-  (`flow/scripts/port_clock.tcl`, run `portskew_1`); 36.6 ps at worst in `signoff_8`.
-- Setup, signal slew and clock-pin slew (`signoff_8`).
-- Route stage under 75 min (57.5 min in `signoff_8`, 71.5 in `signoff_7`, 147 in
-  `signoff_4`).
+  (`flow/scripts/port_clock.tcl`, run `portskew_1`); 32.2 ps at worst in `signoff_10`.
+- Setup, signal slew and clock-pin slew (`signoff_10`).
+- Route stage under 75 min (60.7 min in `signoff_9`, 57.5 in `signoff_8`, 71.5 in
+  `signoff_7`, 147 in `signoff_4`).
 - Why the detailed router is slow here: 97% of a worker's time is its set-up from fixed
   shapes and existing wires, 3% routing (`runs/drt_1.rst`).
 - Mutant 96 (`rtl/ftm_egress.sv:391`, `stage_valid[7]` stuck at 1 in the egress output
@@ -98,29 +129,21 @@ Closed:
   `make tree-table`.
 
 Open (none of them is a sign-off item):
-- Hold cells: 5,041 in the routed block of `signoff_8`, 41 over the plan's 5,000. By the
-  class of the worst hold path through each (4,908 on its `6_final`), the port inputs hold
-  2,549, mostly `sw` and `pass` (1,821), and the egress stage-to-stage paths 1,889. The
-  first come from the 5% derate on each side of the whole insertion delay (458.7 ps at SS),
-  with no reconvergence credit against the port budgets' reference register; the second
-  from each egress stage having a gated branch of its own (`runs/tree_1.rst`).
-- Run time: the ECO round takes about 46 min, against a target of 30; each router pass
-  over the block costs the worker set-up whatever the number of changed nets
-  (`runs/drt_1.rst`), and this OpenROAD's `detailed_route` has no option to route a region.
-- Clock tree recovery (insertion delay at most 350 ps at SS, at most 4,000 hold cells,
-  less standard-cell power), toward release 1.2: the built tree was read and five plans
-  judged at the tree stage (`runs/tree_1.rst`, runs `cts_8` to `cts_12`). A root buffer
-  beside the `clk` pin with the gates at their registers' centre (`cts_9`) takes 66 ps and
-  493 hold cells off by estimate, for no power; gate clones take 1,535 hold cells off but
-  add 4 mW of clock power and 40 ps against the root buffer alone. None reaches 350 ps at the tree stage, so none is on
-  in the flow (`flow/scripts/tree_plan.tcl`, settings off). Three settings of the tree
-  builder on top of `cts_9` (runs `cts_13` to `cts_15`) did not lower the mean either,
-  and clocking the port input registers one buffer earlier (`cts_16`) breaks the port
-  registers' window.
-- The port balance step (`flow/scripts/port_clock.tcl`) stopped with `EST-0104` in two
-  tree-stage runs with other builder settings (`cts_14`, `cts_15`) when it gave an early
-  register a buffer of its own after earlier moves. It now makes that buffer itself, and
-  `cts_14` ran through (`cts_14b`); that branch has not yet run in the ECO round.
+- Run time: the ECO round took 52.8 min in `signoff_9` and 74.2 min in `signoff_10`
+  (its first two router passes 14.5 min longer for one more changed net; the cause was
+  not traced), against a target of 30; each router pass over the block costs the worker
+  set-up whatever the number of changed nets (`runs/drt_1.rst`), and this OpenROAD's
+  `detailed_route` has no option to route a region.
+- The tree stage moves the clock gates after placement has buffered their enable and
+  scan-enable nets, and repairs them on placement estimates; one such net broke the slew
+  limit once routed (`signoff_9`). The ECO round's slew mend covers it; the tree stage
+  itself is unchanged.
+- The builder's 56 delay buffers and the balance step's 70 buffers ahead of gates remain
+  in the tree of release 1.2 (`runs/tree_2.rst`); a tree whose gated and ungated branches
+  are built to one latency is not tried.
+- The port balance step's branch that gives an early register a buffer of its own
+  (`flow/scripts/port_clock.tcl`, rewritten after `EST-0104` in `cts_14` and `cts_15`)
+  has not yet run in the ECO round; no release run needed it.
 
 ## Using the repository
 
@@ -172,14 +195,16 @@ the content of its inputs changes.
 
 | Release | Commit | Signed off | Runs |
 |---|---|---|---|
-| 1.1 | `21e8c31` | yes: `SIGNOFF PASS`, and `signoff run --release` passed | `signoff_8`: `make signoff` (sign-off of `6_eco`), `make release-bars` on the same database, `make views` and `make views-check` (`runs/signoff_8.rst`, `runs/signoff_8_views.rst`) |
+| 1.2 | `0691bd2` (flow), with its records in `RECORDS_COMMIT` | yes: `SIGNOFF PASS`, and `signoff run --release` passed | `signoff_9` (stages to `6_final`) and `signoff_10`: ECO round, sign-off of `6_eco`, `make release-bars` on the same database, `make views` and `make views-check` (`runs/signoff_9.rst`, `runs/signoff_10_views.rst`) |
+| 1.1 | `21e8c31` | yes: `SIGNOFF PASS`, and `signoff run --release` passed; superseded by 1.2 | `signoff_8`: `make signoff` (sign-off of `6_eco`), `make release-bars` on the same database, `make views` and `make views-check` (`runs/signoff_8.rst`, `runs/signoff_8_views.rst`) |
 | 1.0 | `0655b32` | no: hold and slew stood open; superseded by 1.1 | `signoff_4`, views of its `6_final` (`runs/signoff_4_views.rst`) |
 
-Release 1.1 is built by `make signoff` and then `make release-bars` in a checkout of
-commit `21e8c31`. Its views are those that `make views` writes into `build/views` from
-`6_eco` (listed in `doc/integration.rst`, section Views). The commits after `21e8c31`
-change records, documents, tree-stage settings that are off, the port balance step's
-branch for early registers, which the release's runs never took, and an extra bench for
-sign-off's coverage and mutants (`tests/egress_hold_tb.sv`); with the settings off, the
-tree stage of the later scripts gave a `4_cts.odb` equal byte for byte to that of
-`signoff_8` (`runs/tree_1.rst`).
+Release 1.2 is built by `make signoff` and then `make release-bars` in a checkout of
+commit `RECORDS_COMMIT`, which differs from `0691bd2` only in records and documents
+(`runs/`, `doc/`, this file), among them `runs/signoff.csv` as `signoff_10` recorded it,
+which sign-off's `record` check compares at the release bars. Its views are those that
+`make views` writes into `build/views` from `6_eco` (listed in `doc/integration.rst`,
+section Views). Release 1.1 is built the same way from a checkout of `21e8c31`; in later
+checkouts, empty tree-plan settings (`make signoff TREE_ROOT_BUFFER= TREE_GATES= TREE_VT=
+TREE_GATE_SIZE= TREE_LEAVES= TREE_LEAF_VT=`) build its tree (run `cts_23`: a `4_cts.odb`
+equal byte for byte to that of `signoff_8`), but the ECO round has the slew mend.
