@@ -195,12 +195,12 @@ the content of its inputs changes.
 
 | Release | Commit | Signed off | Runs |
 |---|---|---|---|
-| 1.2 | `0691bd2` (flow), with its records in `RECORDS_COMMIT` | yes: `SIGNOFF PASS`, and `signoff run --release` passed | `signoff_9` (stages to `6_final`) and `signoff_10`: ECO round, sign-off of `6_eco`, `make release-bars` on the same database, `make views` and `make views-check` (`runs/signoff_9.rst`, `runs/signoff_10_views.rst`) |
+| 1.2 | `0691bd2` (flow), with its records in `70494f3` | yes: `SIGNOFF PASS`, and `signoff run --release` passed | `signoff_9` (stages to `6_final`) and `signoff_10`: ECO round, sign-off of `6_eco`, `make release-bars` on the same database, `make views` and `make views-check` (`runs/signoff_9.rst`, `runs/signoff_10_views.rst`) |
 | 1.1 | `21e8c31` | yes: `SIGNOFF PASS`, and `signoff run --release` passed; superseded by 1.2 | `signoff_8`: `make signoff` (sign-off of `6_eco`), `make release-bars` on the same database, `make views` and `make views-check` (`runs/signoff_8.rst`, `runs/signoff_8_views.rst`) |
 | 1.0 | `0655b32` | no: hold and slew stood open; superseded by 1.1 | `signoff_4`, views of its `6_final` (`runs/signoff_4_views.rst`) |
 
 Release 1.2 is built by `make signoff` and then `make release-bars` in a checkout of
-commit `RECORDS_COMMIT`, which differs from `0691bd2` only in records and documents
+commit `70494f3`, which differs from `0691bd2` only in records and documents
 (`runs/`, `doc/`, this file), among them `runs/signoff.csv` as `signoff_10` recorded it,
 which sign-off's `record` check compares at the release bars. Its views are those that
 `make views` writes into `build/views` from `6_eco` (listed in `doc/integration.rst`,
