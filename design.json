@@ -2,6 +2,7 @@
   "top": "aulla_ftm",
   "files": [
     "rtl/ftm_clock_gate.sv",
+    "rtl/ftm_tie.sv",
     "rtl/ftm_sync.sv",
     "rtl/ftm_reset_sync.sv",
     "rtl/ftm_sram_256x128.sv",

@@ -13,9 +13,6 @@ PLATFORM_LAYOUT = $(FLOW_DIR)/objects/platform_layout.txt
 gds_stream = $(PYTHON_EXE) flow/scripts/gds.py --platform $(PLATFORM_LAYOUT) --top $(DESIGN) \
              --def $(FLOW_DIR)/$(1).def --out $(FLOW_DIR)/$(1).gds
 
-# Sign-off's extraction, when a run has left one
-ECO_SPEF := $(wildcard $(SIGNOFF_DIR)/parasitics/SS.spef $(SIGNOFF_DIR)/parasitics/FF.spef)
-
 .PHONY: cts route finish gds eco pictures
 
 # Tree plan (flow/scripts/tree_plan.tcl), chosen at the tree stage (run
@@ -77,7 +74,7 @@ gds: finish
 ECO_ROUNDS ?= 3
 eco: gds
 	$(STAGE) --name eco --inputs $(addprefix $(FLOW_DIR)/6_final.,odb spef) \
-	        $(REPORT_DIR)/5_route_drc.rpt $(ECO_SPEF) flow/config.mk $(MODE_SDCS) \
+	        $(REPORT_DIR)/5_route_drc.rpt flow/config.mk $(MODE_SDCS) \
 	        flow/scripts/eco.tcl flow/scripts/port_clock.tcl flow/scripts/eco_route.tcl flow/scripts/drt_passes.tcl \
 	        flow/scripts/finish.tcl scripts/eco_timing.py \
 	        flow/scripts/gds.py flow/scripts/route_layers.tcl flow/scripts/corners.tcl \
@@ -88,7 +85,7 @@ eco: gds
 	               input=6_final; [ \$$round -eq 1 ] || input=6_eco; \
 	               echo \"ECO round \$$round from \$$input\"; \
 	               rm -f $(FLOW_DIR)/5_eco.odb $(FLOW_DIR)/5_eco_placed.odb && \
-	               env $(SDC_ENV) SIGNOFF_DIR=$(SIGNOFF_DIR) ECO_INPUT=\$$input \
+	               env $(SDC_ENV) ECO_INPUT=\$$input \
 	                   $(call openroad_run,eco,$(ROUTE_THREADS),5_eco_\$$round) || exit 1; \
 	               for attempt in 1 2 3 4; do \
 	                   rm -f $(FLOW_DIR)/5_eco_retry; \

@@ -39,7 +39,8 @@ module ftm_ahb_slave (
     input  logic        response_error
 );
 
-    localparam logic [31:0] ID_VALUE = 32'h4654_4D01;
+    localparam logic [23:0] ID_PART = 24'h4654_4D;
+    localparam logic [7:0]  ID_REVISION = 8'h01;
 
     typedef enum logic [1:0] {
         IDLE,
@@ -53,6 +54,7 @@ module ftm_ahb_slave (
     logic        core_reset_n_sync;
     logic [1:0]  port_ready_sync;
     logic [31:0] status;
+    logic [7:0]  revision;
     logic        transfer;
     logic        local_access;
     logic        access_error;
@@ -169,6 +171,17 @@ module ftm_ahb_slave (
         addr_q <= ahb_haddr[15:2];
     end
 
+    // Revision field of ID
+    // Each bit comes from a tie cell of its own, so that a later revision
+    // changes only the wiring of these bits.
+    for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : gen_revision
+        ftm_tie #(
+            .VALUE(ID_REVISION[bit_index])
+        ) u_tie (
+            .value(revision[bit_index])
+        );
+    end
+
     // Read data
     assign rdata_load = (address_load && local_access) || complete;
 
@@ -185,7 +198,7 @@ module ftm_ahb_slave (
         end else if (ahb_haddr[2]) begin
             hrdata_q <= status;
         end else begin
-            hrdata_q <= ID_VALUE;
+            hrdata_q <= {ID_PART, revision};
         end
     end
 

@@ -194,10 +194,16 @@ close $report
 port_clock_report $port_pins "after legalization" $::env(REPORTS_DIR)/clock_balance.txt
 
 # Setup repair in both modes
-# Design rules first. The margin covers the step from placement estimates
-# to extracted wires.
+# Design rules first, with the test pins live: the functional mode holds
+# scan_en and test_mode constant, and repair_design skips constant nets, so
+# the scan-enable nets of the clock gates moved above would keep the buffers
+# that placement gave them for the gates' old places. In the release run of
+# commit ea1405c one such net, u_port0.u_egress.u_output_gate's, ran 60 um
+# past its other loads and its SE pin broke the slew limit once routed.
 read_mode func
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+read_mode func
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 read_mode shift
 repair_timing -setup -setup_margin 10 -verbose

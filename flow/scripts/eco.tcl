@@ -14,16 +14,12 @@ set block [ord::get_db_block]
 remove_fillers
 
 # Parasitics
-# Sign-off's own extraction, one file a corner, when a run has left one for
-# 6_final, else the finish stage's of the input. Nets that repair changes get
-# placement estimates.
+# The finish stage's extraction of the input, so that the round reads
+# nothing that an earlier sign-off run left in the build folder: a second
+# make signoff then redoes no stage. Nets that repair changes get placement
+# estimates.
 estimate_parasitics -placement
-set signoff_spef $::env(SIGNOFF_DIR)/parasitics
-if {$eco_input eq "6_final" && [file exists $signoff_spef/SS.spef] && [file exists $signoff_spef/FF.spef]} {
-    set spef_files [list slow $signoff_spef/SS.spef fast $signoff_spef/FF.spef]
-} else {
-    set spef_files [list slow $::env(RESULTS_DIR)/$eco_input.spef fast $::env(RESULTS_DIR)/$eco_input.spef]
-}
+set spef_files [list slow $::env(RESULTS_DIR)/$eco_input.spef fast $::env(RESULTS_DIR)/$eco_input.spef]
 dict for {corner file} $spef_files {
     read_spef -corner $corner $file
 }
@@ -94,7 +90,7 @@ puts $report [format "beyond %.0f ps: %d one buffer earlier, %d with a buffer of
 close $report
 port_clock_report $port_pins "after the port balance, estimates on [llength $port_nets] clock nets" $port_file
 
-# Margins of 3 ps: the parasitics are sign-off's own, and only the nets that
+# Margins of 3 ps: the parasitics are the finish stage's extraction, and only the nets that
 # repair changes carry estimates. The slew margin of 10% covers the step from
 # placement estimates to routed wires on the nets that repair buffers.
 repair_design -slew_margin 10 -cap_margin 10

@@ -76,3 +76,30 @@ read_mode shift
 read_spef -corner slow $stem.spef
 read_spef -corner fast $stem.spef
 report_corner_timing $::env(FINISH_OUTPUT)_shift
+
+# Pins near the slew limit
+# The ECO round mends every signal pin over 90% of the 320 ps limit; the
+# count on this stage's own extraction shows what it will find there.
+set slew_threshold 288.0
+set near {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set name "[$inst getName]/[[$iterm getMTerm] getName]"
+        set pin [get_pins $name]
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew > $slew_threshold} {
+            lappend near [list $name $slew]
+        }
+    }
+}
+set report [open $::env(REPORTS_DIR)/$::env(FINISH_OUTPUT)_slew.txt w]
+puts $report [format "signal pins over %.1f ps: %d" $slew_threshold [llength $near]]
+foreach entry [lsort -real -decreasing -index 1 $near] {
+    puts $report [format "%s %.1f ps" {*}$entry]
+}
+close $report
+puts [format "Slew: %d signal pins over %.1f ps" [llength $near] $slew_threshold]

@@ -75,7 +75,12 @@ def main():
     if vias == 0:
         sys.exit("gds: no vias in the stream, so the LEFs were not read")
 
-    stream.write(arguments.out)
+    # No time stamps in the library and cell headers, so that the same
+    # layout always gives the same file
+    save_options = kdb.SaveLayoutOptions()
+    save_options.format = "GDS2"
+    save_options.gds2_write_timestamps = False
+    stream.write(arguments.out, save_options)
 
 
 if __name__ == "__main__":

@@ -203,4 +203,7 @@ foreach chain [lsort -integer [dict keys $chains]] {
 }
 close $report
 
+# Spare cells, placed among the logic
+source $::env(PROJECT_ROOT)/flow/scripts/spares.tcl
+
 write_db $::env(RESULTS_DIR)/3_1_gplace.odb

@@ -21,9 +21,13 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/congesti
 # register nearest the mean clock arrival, and read before any parasitics,
 # that register was one clocked 24 ps later than sign-off's at FF (run
 # holdgap_1), so that input hold was repaired against the wrong reference.
+# The test pins are live here as in the tree stage, so that the scan-enable
+# nets are repaired on global-route parasitics too.
 estimate_parasitics -global_routing
 read_mode func
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 10
+read_mode func
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt

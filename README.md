@@ -129,6 +129,11 @@ Closed:
   `make tree-table`.
 
 Open (none of them is a sign-off item):
+- Release 1.3, in the flow of this commit and not yet run: 916 spare cells in 50 clusters
+  and 16 spare ties (`flow/scripts/spares.tcl`), ID's revision bits on tie cells of their
+  own (`rtl/ftm_tie.sv`), scan-enable nets repaired with the test pins live at the tree
+  and route stages, and an ECO round that reads only the flow's own extraction. Every
+  figure above is release 1.2's until its release run is recorded.
 - Run time: the ECO round took 52.8 min in `signoff_9` and 74.2 min in `signoff_10`
   (its first two router passes 14.5 min longer for one more changed net; the cause was
   not traced), against a target of 30; each router pass over the block costs the worker
