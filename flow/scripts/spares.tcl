@@ -108,10 +108,14 @@ dict set windows "AHB bridge and slave" [spare_window {u_bridge.* u_ahb_slave.*}
 # window the finer grid adds points, except within half a fine pitch of a
 # point already taken.
 set coarse_pitch [ord::microns_to_dbu 28.0]
-set fine_pitch [ord::microns_to_dbu 14.0]
+set fine_pitch [ord::microns_to_dbu 15.0]
+# The coarse grid is centred on the core, so that its outer columns fall in
+# the west and east edge columns of logic.
+set x_start [expr {[$core xMin] + ([$core dx] % $coarse_pitch) / 2}]
+set y_start [expr {[$core yMin] + ([$core dy] % $coarse_pitch) / 2}]
 set points {}
-for {set y [expr {[$core yMin] + $coarse_pitch / 2}]} {$y < [$core yMax]} {incr y $coarse_pitch} {
-    for {set x [expr {[$core xMin] + $coarse_pitch / 2}]} {$x < [$core xMax]} {incr x $coarse_pitch} {
+for {set y $y_start} {$y <= [$core yMax]} {incr y $coarse_pitch} {
+    for {set x $x_start} {$x <= [$core xMax]} {incr x $coarse_pitch} {
         if {[spare_site_free $x $y]} {
             lappend points [list $x $y coarse]
         }

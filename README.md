@@ -129,7 +129,7 @@ Closed:
   `make tree-table`.
 
 Open (none of them is a sign-off item):
-- Release 1.3, in the flow of this commit and not yet run: 916 spare cells in 50 clusters
+- Release 1.3, in the flow of this commit and not yet run: 1,006 spare cells in 55 clusters
   and 16 spare ties (`flow/scripts/spares.tcl`), ID's revision bits on tie cells of their
   own (`rtl/ftm_tie.sv`), scan-enable nets repaired with the test pins live at the tree
   and route stages, and an ECO round that reads only the flow's own extraction. Every
