@@ -399,6 +399,58 @@ to east. ``clk`` enters in the middle of the north edge, between ``pass_out[287]
 ``pass_out[288]``. The slot positions and the full order of each edge are given in the
 integration notes (Aulla-FTM integration notes).
 
+Spare cells
+~~~~~~~~~~~
+
+The block carries spare gates so that a change found after the base masks are made can be
+built in metal alone. A cluster holds 18 spares in LVT, like the rest of the logic, and
+one tie-low cell that holds every input of the cluster low. The outputs are open. Cells
+and tie nets are dont-touch, so that no repair, tree or ECO step of the base sizes,
+buffers or removes them, and every stage keeps them. A cluster can build a small patch
+(the kit has no ``MUX2``, so ``AO22`` with an inverter serves as a multiplexer) and mend
+its hold with the ``HB`` delay cells and buffers.
+
+===========================  =====  ===================================================
+Cell                         Count  Use
+===========================  =====  ===================================================
+``INVx2``, ``BUFx2``         2, 2   Inversion, buffering, hold
+``NAND2x1``, ``NOR2x1``      1, 1   Gating and enables
+``AND2x2``, ``OR2x2``        1, 1   Gating and enables
+``XOR2x1``, ``XNOR2x1``      1, 1   Compares and parity
+``AO22x1``, ``AOI22x1``      1, 1   Multiplexers and and-or terms
+``OAI22x1``                  1      Or-and terms
+``HB1xp67``, ``HB2xp67``     2, 1   Hold
+``TIEHIx1``, ``TIELOx1``     1, 1   New constants
+===========================  =====  ===================================================
+
+The clusters stand on a grid of 28 um, centred on the core so that its outer columns fall
+in the west and east edge columns of logic. Where the control logic sits, a grid of 15 um
+adds clusters in a window that holds the middle 80% of the group's cells in x and in y:
+the ingress commit and delay stages of each port, the register block, and the AHB bridge
+with the slave. A point is taken only in the standard-cell area, so not within 4 um of a
+macro (the halo and the bank pins' buffers) and not in the pass-through bands, whose rows
+the bus flops fill. The grid is laid out once the cells are globally placed
+(``flow/scripts/spares.tcl``), and the placement stage legalizes the clusters among the
+logic. On the placement of commit ``6966bd0`` this gave 55 clusters (30 on the coarse
+grid, 11 in the ingress windows, 8 in the register block and 6 by the bridge), 990 spare
+gates and 55 input ties, with no cluster spread over more than 10 um.
+
+The mix holds no flip-flops. A spare flop must be clocked and on a scan chain in the base,
+so it adds sinks to a tree whose port registers are held within 50 ps of their mean, and
+a change that needs a new register also moves the pipeline that the architecture fixes
+(an update writes back no more than five cycles after its read issues). Such a change is
+a change of the base.
+
+ID's revision field (bits 7:0) comes from eight tie cells of its own, one per bit
+(``u_ahb_slave.gen_revision[i].u_tie.gen_tie.u_cell``, from ``rtl/ftm_tie.sv``), which
+synthesis keeps as cells and the flow keeps dont-touch. Beside them stand 16 spare ties,
+eight of each value, so that any later revision changes the wiring of these bits alone.
+The revision ties sit by the read logic in the north band, so their spares take the
+nearest free place outside it.
+
+The spare ``HB`` cells are counted apart from the hold cells: hold cells are named
+``hold*`` by the repair, spares ``spare_*``.
+
 Routing layers
 ~~~~~~~~~~~~~~
 
@@ -617,7 +669,7 @@ Stage    Parasitics              Setup   Hold    Design rules
 =======  ======================  ======  ======  ===================
 cts      placement estimates     10 ps   5 ps    no margin
 route    global route            15 ps   5 ps    slew 20%, cap 10%
-eco      sign-off's extraction   3 ps    3 ps    slew 10%, cap 10%
+eco      finish extraction       3 ps    3 ps    slew 10%, cap 10%
 =======  ======================  ======  ======  ===================
 
 In the clock-tree stage the setup margin covers the step from placement estimates to
@@ -633,8 +685,11 @@ before any parasitics exist, it was a register clocked 24 ps later than sign-off
 The route, ECO and finish stages therefore read the SDC again once their parasitics exist,
 and the route stage's hold margin is 5 ps.
 
-The ECO round times the routed database on sign-off's own extraction, one file a corner,
-so only the nets that repair changes carry estimates and 3 ps is enough. It keeps the
+The ECO round times the routed database on the finish stage's extraction, so only the
+nets that repair changes carry estimates and 3 ps is enough. Until release 1.2 it read
+sign-off's own extraction whenever one was in the build folder, so a second ``make
+signoff`` in the same folder redid the round on the extraction of another database. It now
+reads nothing that sign-off leaves, and the flow's stages depend on the checkout alone. It keeps the
 routed database's global route and routes only the nets that repair and legalization
 change, with each cell that kept its master locked. A fresh global route gave all nets
 new guides, and the detailed router then went over the whole block, 75 minutes for its
@@ -661,6 +716,16 @@ a signal pin lies over 90% of the limit, the worst one and the pins of its net w
 ``BUFx6f`` and ``BUFx12f`` that brings both nets under 90%. In run ``signoff_10`` one
 ``BUFx4f`` took that net to 148.3 ps by estimate, and sign-off's worst slew was then
 287.9 ps.
+
+The cause lay before the round. The functional mode holds ``scan_en`` and ``test_mode``
+constant, and ``repair_design`` skips constant nets, so after the placement stage no repair
+saw the scan-enable nets again, and the tree stage moves the clock gates after placement
+has buffered them. The tree and route stages therefore run ``repair_design`` with the test
+pins live (their case analysis taken off for that command), so that these nets are
+buffered for the gates' new places on placement estimates and again on global-route
+parasitics, with the route stage's 20% slew margin. The mend stays as a guard, and the
+finish stage lists every signal pin over 90% of the limit on its own extraction
+(``6_final_slew.txt``).
 
 The round's route can still move wires that the round did not change. In the release run
 of commit ``8bbed4f`` (run ``signoff_6``) the marker repair after the round's first pass

@@ -4,6 +4,7 @@ BENCH_DIR      := $(BUILD)/bench
 BENCH_TOP      := aulla_ftm_tb
 BENCH_KIT      := $(FLOW_HOME)/platforms/asap7/verilog
 BENCH_ICG      := $(BENCH_KIT)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_TIES     := $(BENCH_KIT)/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 BENCH_JSON      = python3 -c "import json; d = json.load(open('design.json')); print($(1))"
 BENCH_RTL      := $(shell $(call BENCH_JSON,' '.join(d['files'])))
 BENCH_SOURCES  := $(shell $(call BENCH_JSON,' '.join(d['bench']['files'])))
@@ -22,7 +23,7 @@ $(BENCH_DIR)/models/%.v: $(BENCH_KIT)/%.v
 
 # bench at the design's STAGES
 $(BENCH_DIR)/obj/V$(BENCH_TOP): $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_RAMS) design.json
-	$(BENCH_VERILATOR) --Mdir $(@D) $(BENCH_RAMS) $(BENCH_ICG) $(BENCH_RTL) $(BENCH_SOURCES) \
+	$(BENCH_VERILATOR) --Mdir $(@D) $(BENCH_RAMS) $(BENCH_ICG) $(BENCH_TIES) $(BENCH_RTL) $(BENCH_SOURCES) \
 	    > $(BENCH_DIR)/build.log 2>&1 || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
 
 # Verilator adds its own closing lines, which start with '- '.
@@ -49,7 +50,7 @@ $(BENCH_STAGES5_TOP): rtl/aulla_ftm.sv
 	grep -q 'parameter int STAGES = 5' $@
 
 $(BENCH_DIR)/stages5/obj/V$(BENCH_TOP): $(BENCH_STAGES5_RTL) $(BENCH_SOURCES) $(BENCH_RAMS)
-	$(BENCH_VERILATOR) --Mdir $(@D) $(BENCH_RAMS) $(BENCH_ICG) $(BENCH_STAGES5_RTL) $(BENCH_SOURCES) \
+	$(BENCH_VERILATOR) --Mdir $(@D) $(BENCH_RAMS) $(BENCH_ICG) $(BENCH_TIES) $(BENCH_STAGES5_RTL) $(BENCH_SOURCES) \
 	    > $(BENCH_DIR)/stages5/build.log 2>&1 || { tail -30 $(BENCH_DIR)/stages5/build.log; exit 1; }
 
 bench-stages5: $(BENCH_DIR)/stages5/obj/V$(BENCH_TOP)

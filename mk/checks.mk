@@ -28,7 +28,8 @@ $(CHECKS_DIR)/models/%.v: $(CHECKS_KIT)/%.v
 
 # X after reset
 XCHECK_DIR      = $(CHECKS_DIR)/xcheck
-XCHECK_BENCH   := scripts/xcheck/xcheck_tb.sv scripts/xcheck/ICGx1_ASAP7_75t_R.v
+XCHECK_BENCH   := scripts/xcheck/xcheck_tb.sv scripts/xcheck/ICGx1_ASAP7_75t_R.v \
+                  scripts/xcheck/TIEHIx1_ASAP7_75t_R.v scripts/xcheck/TIELOx1_ASAP7_75t_R.v
 XCHECK_SECONDS ?= 300
 
 # $(call xcheck_run,name,RTL files): compiles and runs the bench, and
