@@ -242,6 +242,9 @@ foreach kind {TIEHIx1 TIELOx1} {
 puts $report [format "revision ties at (%.1f, %.1f) um, their spares at (%.1f, %.1f) um, 8 of each value" \
     [ord::dbu_to_microns $tie_x] [ord::dbu_to_microns $tie_y] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 
+# Supply pins of the new cells
+global_connect
+
 set line "spares: $spare_count spare cells in $cluster clusters and the revision ties, $cluster input ties"
 puts $report $line
 close $report
