@@ -151,6 +151,8 @@ set tie_master [spare_master $spare_tie $spare_vt]
 set report [open $::env(REPORTS_DIR)/spares.txt w]
 set cluster 0
 set spare_count 0
+set spares {}
+set tie_nets {}
 foreach point $points {
     lassign $point x y source
     set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
@@ -171,12 +173,12 @@ foreach point $points {
             incr spare_count
         }
     }
-    $tie_net setDoNotTouch 1
+    lappend tie_nets $tie_net
     set cursor $x
     foreach inst $placed {
         $inst setLocation $cursor $y
         $inst setPlacementStatus PLACED
-        $inst setDoNotTouch 1
+        lappend spares $inst
         incr cursor [[$inst getMaster] getWidth]
     }
     puts $report [format "cluster %d at (%.1f, %.1f) um, %s grid" $cluster \
@@ -200,7 +202,6 @@ if {[llength $revision_ties] != 8} {
 set sum_x 0
 set sum_y 0
 foreach inst $revision_ties {
-    $inst setDoNotTouch 1
     lassign [$inst getLocation] x y
     incr sum_x $x
     incr sum_y $y
@@ -234,7 +235,7 @@ foreach kind {TIEHIx1 TIELOx1} {
         set inst [odb::dbInst_create $block $master spare_revision_${kind}_$index]
         $inst setLocation $cursor $y
         $inst setPlacementStatus PLACED
-        $inst setDoNotTouch 1
+        lappend spares $inst
         incr cursor [$master getWidth]
         incr spare_count
     }
@@ -242,8 +243,16 @@ foreach kind {TIEHIx1 TIELOx1} {
 puts $report [format "revision ties at (%.1f, %.1f) um, their spares at (%.1f, %.1f) um, 8 of each value" \
     [ord::dbu_to_microns $tie_x] [ord::dbu_to_microns $tie_y] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 
-# Supply pins of the new cells
+# Supply pins, then dont-touch
+# global_connect leaves the pins of a dont-touch cell alone, so the cells are
+# joined to the supply nets first.
 global_connect
+foreach inst [concat $spares $revision_ties] {
+    $inst setDoNotTouch 1
+}
+foreach net $tie_nets {
+    $net setDoNotTouch 1
+}
 
 set line "spares: $spare_count spare cells in $cluster clusters and the revision ties, $cluster input ties"
 puts $report $line
