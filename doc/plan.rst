@@ -757,6 +757,70 @@ took 13.2, 21.8, 10.8 and 2.0 minutes on eight threads (12,341, 3,867, 127 and 0
 um against 721,116).
 The hold cells and the final slack of the release are given in the README.
 
+Metal revisions
+---------------
+
+A change found after the base masks are made is built from the base's spare and tie cells
+alone, so that it costs metal masks. The base's RTL, bench, data and scripts stay as they
+are, and ``make`` still rebuilds the base. The new RTL, specification text, model, bench
+and data are patches in ``eco/``, which ``make eco-source`` applies to a copy in
+``build/eco/source``, and the revision has its own sign-off configuration
+(``signoff/aulla_ftm-eco.toml``) with the same limits.
+
+The revision is made in four steps, each a make target with a build folder of its own:
+
+==================  ======================  ===============================================
+Target              Folder                  Step
+==================  ======================  ===============================================
+``eco-synth``       ``build/eco/flow``      Synthesis of the patched copy, with the base's
+                                            own settings
+``eco-patch``       ``build/eco/patch``     The functional patch from the resynthesised
+                                            netlist, mapped onto spares
+``eco-layout``      ``build/eco/layout``    The patch on the base's ``6_eco``, routed in
+                                            metal, with its timing
+``eco-signoff``     ``build/signoff``       Sign-off of the revision and the own checks
+==================  ======================  ===============================================
+
+No tool computes a functional patch, so ``scripts/eco_patch.py`` does it. It compares the
+next state of every register, macro input and output port between the base's routed
+netlist and the resynthesised one (the register names match, scan held off), takes the
+fan-in cone of each one that differs in the resynthesised netlist, and cuts the cone at
+every net that is equal or inverted to a net of the base. It finds candidates by random
+simulation and proves each cut point that the patch rests on by SAT, and an undecided
+point stops it. The gates left between the cuts are mapped onto the nearest free spares,
+with ABC against a library cut down to the spare cells where a gate has no spare of its
+kind. A constant in the patch takes the nearest spare tie of its value, never an existing
+tie net, and the loads of a revision bit whose value changed move to a spare tie of the
+new value. The base gates that the patch leaves without loads stay in place with their
+outputs open. A simulation of the patched base against the resynthesised netlist follows
+as a quick check; sign-off's ``equiv`` is the proof.
+
+The base must be the released database. ``eco-layout`` first checks ``6_eco.odb`` and
+``6_eco.gds`` against the digests recorded in ``eco/base.sha256`` and stops on a
+mismatch, and it never runs a stage of the base. The patch only connects and disconnects
+pins of the base's own cells: no cell is added, moved, resized or removed, and the fill
+stays. The changed nets lose their wires and are routed alone. The detailed router moves
+neighbouring wires when it routes in the whole database, so the route runs in a scratch
+session read from the patched DEF, in which every other net is a special net whose wires
+are special wires that the router must keep clear of. Only the changed nets' wires come
+back into the database. The router does not check every spacing rule against special
+wires (a corner spacing on M3 passed it and failed sign-off's routing check), so its own
+checker then runs around each changed net, and a marker there becomes a routing keep-out
+for another round from the base. Every cell and every net's wires are then compared with
+the base, and the stage fails on any shape of a changed net above M7.
+
+The finish stage's extraction times every path through a changed net. A hold miss within
+3 ps at FF gets the nearest free spare ``HB`` cell in front of its endpoint, and the round
+starts again from the base, three rounds at most. A setup miss is reported and stops the
+stage.
+
+Sign-off's ``[frozen]`` table takes the base's ``6_eco`` as its start and keeps
+``base_layers`` (the same cells in the same places, fill too), ports, pins, pin order,
+outline and the clock tree, with ``V7``, ``M8``, ``V8`` and ``M9`` as frozen layers.
+``equiv`` compares the revision with the resynthesised netlist and ``rtl`` with the patched
+RTL. For the chip team, ``make eco-gds-layers`` lists the GDS layers whose shapes differ
+between the base and the revision, which are the masks that the revision costs.
+
 Power grid
 ----------
 

@@ -78,3 +78,21 @@ tree-table:
 	    $(call openroad_run,tree_table,$(STAGE_THREADS),tree_$(TREE_SOURCE)) > $(dir $(TREE_OUT))/tree_$(TREE_SOURCE).log 2>&1 || \
 	    { tail -n 5 $(dir $(TREE_OUT))/tree_$(TREE_SOURCE).log; echo "tree-table: FAIL, see $(dir $(TREE_OUT))/tree_$(TREE_SOURCE).log"; exit 1; }
 	cat $(TREE_OUT)
+
+# Spare cells
+# Table by cell of the spares of a database, with a picture of the placed
+# cells and the spares marked. SPARE_SOURCE eco takes the metal revision's
+# database.
+SPARE_SOURCE ?= 6_eco
+SPARE_DB      = $(if $(filter eco,$(SPARE_SOURCE)),$(PROJECT_ROOT)/$(BUILD)/eco/layout/6_eco.odb,$(FLOW_DIR)/$(SPARE_SOURCE).odb)
+SPARE_DIR    := $(PROJECT_ROOT)/$(BUILD)/spares
+
+.PHONY: spare-table
+spare-table:
+	@[ -f $(SPARE_DB) ] || { echo "spare-table: FAIL, $(SPARE_DB) is missing"; exit 1; }
+	mkdir -p $(SPARE_DIR)
+	env QT_QPA_PLATFORM=offscreen SPARE_DB=$(SPARE_DB) SPARE_TABLE=$(SPARE_DIR)/spares_$(SPARE_SOURCE).rst \
+	    SPARE_PNG=$(SPARE_DIR)/spares_$(SPARE_SOURCE).png \
+	    $(call openroad_run,spare_table,$(STAGE_THREADS),spares_$(SPARE_SOURCE))
+	[ -s $(SPARE_DIR)/spares_$(SPARE_SOURCE).png ]
+	cat $(SPARE_DIR)/spares_$(SPARE_SOURCE).rst

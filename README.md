@@ -129,11 +129,19 @@ Closed:
   `make tree-table`.
 
 Open (none of them is a sign-off item):
-- Release 1.3, in the flow of this commit and not yet run: 1,006 spare cells in 55 clusters
-  and 16 spare ties (`flow/scripts/spares.tcl`), ID's revision bits on tie cells of their
-  own (`rtl/ftm_tie.sv`), scan-enable nets repaired with the test pins live at the tree
-  and route stages, and an ECO round that reads only the flow's own extraction. Every
-  figure above is release 1.2's until its release run is recorded.
+- Release 1.3, in the flow of this commit, its release run not yet recorded: 1,006 spare
+  cells in 55 clusters and 16 spare ties (`flow/scripts/spares.tcl`, plan section Spare
+  cells), ID's revision bits on tie cells of their own (`rtl/ftm_tie.sv`), scan-enable
+  nets repaired with the test pins live at the tree and route stages, an ECO round that
+  reads only the flow's own extraction, and GDS without time stamps. Every figure above is
+  release 1.2's until that run is recorded. At the tree stage the plan of release 1.2 reads
+  391.2 ps of mean arrival on the new placement, against 356.5 ps before (`runs/tree_3.rst`).
+- Release 1.3.1, the metal revision (plan section Metal revisions, `eco/change_note.rst`):
+  the patches in `eco/`, its sign-off configuration `signoff/aulla_ftm-eco.toml`, and the
+  targets `eco-source`, `eco-function`, `eco-synth`, `eco-patch`, `eco-layout`,
+  `eco-signoff`, `eco-release-bars` and `eco-gds-layers`. `make eco-function` passes
+  (lock, design, bench, coverage, mutants on the patched copy). The patch and the layout
+  stage have run only on trial databases made from release 1.2, not on the base of 1.3.
 - Run time: the ECO round took 52.8 min in `signoff_9` and 74.2 min in `signoff_10`
   (its first two router passes 14.5 min longer for one more changed net; the cause was
   not traced), against a target of 30; each router pass over the block costs the worker
