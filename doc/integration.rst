@@ -380,6 +380,29 @@ setup and hold of both paths with an ideal clock. ``make views-check-selftest`` 
 that it fails on a truncated abstract, a truncated model and a missing model. The check
 of the release views is recorded in ``runs/signoff_10_views.rst``.
 
+Spare cells and revisions
+-------------------------
+
+The block carries 990 spare gates in 55 clusters and 16 spare ties, so that a change
+after the base masks are made can be built in metal (plan section Spare cells). Each
+cluster holds inverters, buffers, ``NAND2``, ``NOR2``, ``AND2``, ``OR2``, ``XOR2``,
+``XNOR2``, ``AO22``, ``AOI22``, ``OAI22``, ``HB`` delay cells and tie cells, all LVT, with
+every input on the cluster's tie-low cell and every output open. The spares are named
+``spare_<cluster>_<cell>_<n>`` and are dont-touch in the database, so a chip-level repair
+leaves them as they are. They draw leakage only. The block has no spare flip-flops.
+
+ID's revision field (bits 7:0) comes from eight tie cells, one a bit, named
+``u_ahb_slave.gen_revision[i].u_tie.gen_tie.u_cell``. Eight spare ties of each value
+(``spare_revision_TIEHIx1_<n>`` and ``spare_revision_TIELOx1_<n>``) stand beside them, so a
+new revision changes only the wiring of these bits. Release 1.3 reads ``0x4654_4D01``. It is
+not signed off yet (run ``signoff_12``), so the figures of the other sections stay those of
+release 1.2.
+
+A metal revision of the block is a new GDS, netlist, SPEF and timing model on the same
+LEF abstract, outline, pins and supply layers. Its own sign-off holds the cells and their
+places, the clock tree and the layers ``V7`` to ``M9`` to the base (plan section Metal
+revisions), and ``make eco-gds-layers`` lists the layers that changed.
+
 Committed placement files
 -------------------------
 

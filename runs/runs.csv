@@ -54,3 +54,11 @@ cts_22,cts,0.0107,0.000,0.0044,,,19868,3604,4,"cts_19 with leaves sized in LVT: 
 signoff_9,eco (sign-off),0.0313,0.000,0.0014,0,0,19932,,157,"make signoff of ea1405c (tree plan of cts_21) in a clean clone beside the checkout, 2 h 37 min (route stage 60.7 min, ECO round 52.8 min, sign-off 15.6 min): SIGNOFF FAIL, 27 pass; electrical: u_port0.u_egress.u_output_gate.u_icg/SE at 329.8 ps (limit 320), the scan-enable net of a moved clock gate; clk mean arrival 339.2 ps at SS"
 signoff_10,eco (sign-off and release bars),0.0310,0.000,0.0007,0,0,19933,3857,,"the clone of signoff_9 moved to 0691bd2 (ECO round's slew mend), sign-off's folders emptied: ECO round 74.2 min, sign-off 18.4 min: SIGNOFF PASS, 28 pass incl. lock; clk mean arrival 339.3 / 266.6 / 226.4 ps, hclk 129.4 ps, standard-cell power 20.4 mW (clock 3.97), port registers 32.2 ps, clock-pin slew 39.0 ps; release 1.2"
 cts_23,cts,,,,,,,,4,"tree stage of the committed scripts at 0691bd2 with every tree-plan setting empty on signoff_8's 3_place.odb: 4_cts.odb equal byte for byte to that of signoff_8 (release 1.1's tree)"
+signoff_11,route (stopped),,,,,,,3917,,"release run of 3485ddf: killed in the route stage's second pass when the machine ran out of memory; its tree stage read 391.2 ps of port-register mean arrival by estimate (356.5 in signoff_9) and put in 3,917 hold cells"
+cts_24,cts,,,,,,,,6,"signoff_11's 3_place.odb, clock gates cloned for groups of 24: mean arrival 409.9 ps by estimate"
+cts_25,cts,,,,,,,,6,"signoff_11's 3_place.odb, leaves left as the builder's BUFx12: 393.2 ps"
+cts_26,cts,,,,,,,,6,"signoff_11's 3_place.odb, clock gates where placement put them: 391.2 ps"
+cts_27,cts,,,,,,,,5,"signoff_11's global placement with the spares removed before legalization: ungated mean 393.3 ps after the first balance step (stopped there)"
+cts_28,cts,,,,,,,,6,"signoff_11's 3_place.odb, a buffer every 30 um of the tree's wires: 391.5 ps"
+signoff_12,eco (sign-off and release bars),0.0164,0.000,-0.0007,0,0,,4566,167,"release run of 095f839 from an empty build folder: route 83.0 min, ECO round, sign-off: SIGNOFF FAIL; spare tie nets named as their cells stopped Yosys in 7 checks, 55 tie nets without parasitics, hold -0.7 ps at FF on one port input, clock-pin slew 64.4 ps, die 39,677 um2 over the locked outline; clk mean arrival 362.0 ps; the release bars failed the same way"
+eco_trial_1,eco-layout,,,0.0147,0,0,,,,"metal revision on signoff_12's 6_final (as a stand-in base, digests of that file): patch of 4 spares (two spare ties, one AND2x2 a port), 4 base pins moved, 6 of 6 cut points proved, patched netlist equal to the resynthesised one over 4,096 random vectors; held route of 12 changed nets in two rounds (2 markers in round 1), 0 other nets moved, 0 cells changed; patched paths setup +386.6 ps at SS, hold +14.7 ps at FF; 11 of 43 GDS layers differ (M1 to M6, V1 to V5)"

@@ -3,7 +3,8 @@ Tree plan on the placement of release 1.3 (runs cts_24 to cts_28)
 
 Release 1.3 changes the netlist only by ID's eight revision ties (and the read logic that
 now takes them as signals), but global placement then places every cell anew. On that
-placement the tree stage of the release run (commit ``3485ddf``, run ``signoff_11``, stopped in the route stage when the machine ran out of memory; run ``signoff_12`` of commit ``5d7c9f5`` builds the same placement and tree) built
+placement the tree stage of the release run (commit ``3485ddf``, run ``signoff_11``, which
+the machine later stopped in the route stage for want of memory) built
 the plan of run ``cts_21`` with a mean arrival of 391.2 ps at the port registers by
 estimate at SS, where release 1.2's tree stage (run ``signoff_9``) read 356.5 ps. Runs
 ``cts_24`` to ``cts_28`` build the tree stage again on that ``3_place.odb`` (four threads
@@ -70,3 +71,7 @@ whose registers are spread by the stage's 256 data bits, set the latency that ev
 branch is padded to. Not yet tried: the egress stage registers placed in tighter groups
 under their gates before the tree is built, and a tree whose gated and ungated branches are
 built to one latency from the start.
+
+Run ``signoff_12`` (commit ``095f839``, whose spares are joined to the supply nets) built the
+same tree stage: 391.2 ps at its end, and 362.0 ps of mean arrival at SS in sign-off, with
+4,566 hold cells (``runs/signoff_12.rst``).

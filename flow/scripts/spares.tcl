@@ -157,7 +157,9 @@ foreach point $points {
     lassign $point x y source
     set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
     set tie [odb::dbInst_create $block $tie_master spare_${cluster}_tie]
-    set tie_net [odb::dbNet_create $block spare_${cluster}_tie]
+    # The net must not share the tie cell's name: a netlist reader takes the
+    # two for one object (Yosys stopped on every spare tie in run signoff_12).
+    set tie_net [odb::dbNet_create $block spare_${cluster}_tie_net]
     [$tie findITerm L] connect $tie_net
     set placed [list $tie]
     foreach {kind count} $spare_mix {

@@ -29,7 +29,7 @@ folders emptied, ran the ECO round, sign-off and views again (`signoff_10`), and
 checks pass, the lock among them, and six have nothing to judge (frozen, antenna,
 rebuilt, levels, faults, record). `signoff/pending` is empty. No clean `make signoff` of
 `0691bd2` from an empty build folder was run. The figures below are from run `signoff_10`
-unless the row names another run. The RTL is frozen at `772148b`, and the bench and its
+unless the row names another run. The checkout's own flow is that of release 1.3, which is not signed off (see Open). Release 1.2's RTL is frozen at `772148b`; release 1.3 changes it only by ID's revision ties, and the bench and its
 data are locked. Release 1.1 (commit `21e8c31`, run `signoff_8`) stays buildable from its
 checkout.
 
@@ -129,19 +129,40 @@ Closed:
   `make tree-table`.
 
 Open (none of them is a sign-off item):
-- Release 1.3, in the flow of this commit, its release run not yet recorded: 1,006 spare
-  cells in 55 clusters and 16 spare ties (`flow/scripts/spares.tcl`, plan section Spare
-  cells), ID's revision bits on tie cells of their own (`rtl/ftm_tie.sv`), scan-enable
-  nets repaired with the test pins live at the tree and route stages, an ECO round that
-  reads only the flow's own extraction, and GDS without time stamps. Every figure above is
-  release 1.2's until that run is recorded. At the tree stage the plan of release 1.2 reads
-  391.2 ps of mean arrival on the new placement, against 356.5 ps before (`runs/tree_3.rst`).
+- Release 1.3 is not signed off. Its flow is in this checkout: 1,006 spare cells in 55
+  clusters and 16 spare ties (`flow/scripts/spares.tcl`, plan section Spare cells), ID's
+  revision bits on tie cells of their own (`rtl/ftm_tie.sv`), scan-enable nets repaired
+  with the test pins live at the tree and route stages, an ECO round that reads only the
+  flow's own extraction, and GDS without time stamps. Its release run `signoff_12` (commit
+  `095f839`, from an empty build folder, 2 h 47 min) ended in `SIGNOFF FAIL`
+  (`runs/signoff_12.rst`): each cluster's tie cell and tie net shared a name, so Yosys
+  stopped in seven checks (fixed in the flow since, not yet run); the 55 tie nets had no
+  parasitics (not yet diagnosed); hold -0.7 ps at FF on one port input; clock-pin slew
+  64.4 ps on 8 pins; and the die grew to 39,677 um2 against the locked outline, because the
+  floorplan sizes the core from the synthesized cell area. Against release 1.2's targets
+  it also missed the `clk` mean arrival (362.0 ps at SS, at most 350) and the hold cells
+  (4,566, at most 4,000): on the new placement the tree plan of release 1.2 reads 391.2 ps
+  at the tree stage against 356.5 ps, and five runs found neither the spares nor the plan's
+  settings to be the cause (`runs/tree_3.rst`). The ECO round's slew mend still had one
+  net to mend. The digests of a released base are not recorded (`eco/base.sha256` holds
+  zeros, so `eco-layout` stops), and no second `make signoff` in the same folder was run.
 - Release 1.3.1, the metal revision (plan section Metal revisions, `eco/change_note.rst`):
   the patches in `eco/`, its sign-off configuration `signoff/aulla_ftm-eco.toml`, and the
   targets `eco-source`, `eco-function`, `eco-synth`, `eco-patch`, `eco-layout`,
   `eco-signoff`, `eco-release-bars` and `eco-gds-layers`. `make eco-function` passes
-  (lock, design, bench, coverage, mutants on the patched copy). The patch and the layout
-  stage have run only on trial databases made from release 1.2, not on the base of 1.3.
+  (lock, design, bench, coverage, mutants on the patched copy). A trial on `signoff_12`'s
+  `6_final` as a stand-in base (run `eco_trial_1`) built the patch from four spares (two
+  spare ties for revision bits 0 and 1, one `AND2x2` a port for `encode_valid`), proved its
+  six cut points, routed the 12 changed nets in metal with no other net moved and no cell
+  changed, kept +14.7 ps of hold at FF and +386.6 ps of setup at SS on the patched paths,
+  and changed 11 of 43 GDS layers (M1 to M6, V1 to V5). Sign-off of the revision has not
+  run, since there is no signed-off base.
+- Weaknesses found on the way: the locked bench's `reset_offsets` run reads targets 1, 3, 5
+  and 6 as address 0 under Verilator 5.046, so most of its rounds test ID and CONTROL
+  rather than the memory windows; under the name `aulla_ftm-eco` sign-off's `lock` check
+  lists two items where the base's lists three (the included limits file is not listed);
+  the mutant draw on the patched RTL did not land on the changed line, which two hand
+  mutants cover.
 - Run time: the ECO round took 52.8 min in `signoff_9` and 74.2 min in `signoff_10`
   (its first two router passes 14.5 min longer for one more changed net; the cause was
   not traced), against a target of 30; each router pass over the block costs the worker
@@ -208,6 +229,7 @@ the content of its inputs changes.
 
 | Release | Commit | Signed off | Runs |
 |---|---|---|---|
+| 1.3 | `095f839` (flow), records and fixes in later commits | no: `SIGNOFF FAIL` (netlist names, tie-net parasitics, hold -0.7 ps at FF, clock-pin slew, die area) | `signoff_12`: `make signoff` and `make release-bars` (`runs/signoff_12.rst`) |
 | 1.2 | `0691bd2` (flow), with its records in `70494f3` | yes: `SIGNOFF PASS`, and `signoff run --release` passed | `signoff_9` (stages to `6_final`) and `signoff_10`: ECO round, sign-off of `6_eco`, `make release-bars` on the same database, `make views` and `make views-check` (`runs/signoff_9.rst`, `runs/signoff_10_views.rst`) |
 | 1.1 | `21e8c31` | yes: `SIGNOFF PASS`, and `signoff run --release` passed; superseded by 1.2 | `signoff_8`: `make signoff` (sign-off of `6_eco`), `make release-bars` on the same database, `make views` and `make views-check` (`runs/signoff_8.rst`, `runs/signoff_8_views.rst`) |
 | 1.0 | `0655b32` | no: hold and slew stood open; superseded by 1.1 | `signoff_4`, views of its `6_final` (`runs/signoff_4_views.rst`) |
