@@ -836,13 +836,30 @@ session read from the patched DEF, in which every other net is a special net who
 are special wires that the router must keep clear of. Only the changed nets' wires come
 back into the database. The router does not check every spacing rule against special
 wires (a corner spacing on M3 passed it and failed sign-off's routing check), so its own
-checker then runs around each changed net, and a marker there becomes a routing keep-out
-for another round from the base. Every cell and every net's wires are then compared with
-the base, and the stage fails on any shape of a changed net above M7.
+checker then runs around each changed net. A marker there between a changed wire and a
+held one names that held net, and the next round from the base opens it to the router: it
+keeps its wires but stays an ordinary net of the scratch copy, which the router checks
+against the changed wires and may move. A marker that names no held signal net becomes a
+routing keep-out for the changed wires instead. In the scratch route itself, a marker on a
+changed net stops the round and opens its held nets in the same way; a marker that names
+only an opened neighbour and held nets is listed and left to the checker in the patched
+database. Every cell and every net's wires are then compared with the base, an opened
+neighbour whose wires moved counts as another net moved, and the stage fails on any shape
+of a changed net above M7.
+
+Two earlier forms of this loop failed on a stand-in base (the routed ``6_final`` of commit
+``799ab27`` taken as ``6_eco``, run ``eco_dress_1``). With keep-outs alone, the router
+left the spare tie net of cluster 30 crossing the box around a corner spacing beside it,
+and the stage stopped in its second round. With each named neighbour's wires removed and
+routed again from scratch, each round's neighbour met held wires of its own (3, 1 and 1
+markers in rounds 1 to 3; the fourth was stopped for memory). With the neighbours opened, the second round passed the checker
+with no other net moved; one opened neighbour's unchanged wire read a metal spacing to a
+held clock wire in the scratch copy, 28 um from the marker that had opened it, which the router could
+not repair and the checker in the patched database did not find.
 
 The finish stage's extraction times every path through a changed net. A hold miss within
 3 ps at FF gets the nearest free spare ``HB`` cell in front of its endpoint, and the round
-starts again from the base, three rounds at most. A setup miss is reported and stops the
+starts again from the base, four rounds at most. A setup miss is reported and stops the
 stage.
 
 Sign-off's ``[frozen]`` table takes the base's ``6_eco`` as its start and keeps

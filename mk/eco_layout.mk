@@ -8,12 +8,13 @@ ECO_LAYOUT_THREADS ?= 8
 ECO_LAYOUT_SPARES  ?= spare_*
 
 # Patched paths must keep this much setup at SS and hold at FF on the flow's
-# extraction (ps). A hold miss is mended with a spare delay cell, and a
-# router marker between a changed wire and a held one becomes a keep-out for
-# the changed wires. The round then starts again from the base, three rounds
-# at most.
+# extraction (ps). A hold miss is mended with a spare delay cell. A router
+# marker between a changed wire and a held one names that held net, which the
+# next round routes again with the changed nets as an ordinary net (a marker
+# that names no held signal net becomes a keep-out for the changed wires
+# instead). The round then starts again from the base, four rounds at most.
 ECO_LAYOUT_MARGIN ?= 3
-ECO_LAYOUT_ROUNDS ?= 3
+ECO_LAYOUT_ROUNDS ?= 4
 
 # Route of the changed nets
 # held: every other net becomes special in a scratch copy, so that the router
@@ -55,23 +56,30 @@ eco-layout: eco-base-check
 	        $(ECO_LAYOUT_PLATFORM) \
 	    --outputs $(addprefix $(ECO_LAYOUT_DIR)/6_eco.,odb def v sdc spef gds) \
 	        $(ECO_LAYOUT_REPORTS)/6_eco_patched_paths.txt -- \
-	    sh -c "rm -f $(ECO_LAYOUT_DIR)/5_eco_metal.odb $(ECO_LAYOUT_DIR)/mend_*.json $(ECO_LAYOUT_DIR)/keepout_*.txt && \
-	           patches=$(ECO_LAYOUT_PATCH) && keepouts= && \
+	    sh -c "rm -f $(ECO_LAYOUT_DIR)/5_eco_metal.odb $(ECO_LAYOUT_DIR)/mend_*.json $(ECO_LAYOUT_DIR)/keepout_*.txt \
+	               $(ECO_LAYOUT_DIR)/reroute_*.txt && \
+	           patches=$(ECO_LAYOUT_PATCH) && keepouts= && reroutes= && \
 	           for round in \$$(seq $(ECO_LAYOUT_ROUNDS)); do \
-	               echo \"ECO layout round \$$round: \$$patches, keep-outs from \$${keepouts:-none}\"; \
-	               env ECO_BASE=$(ECO_LAYOUT_BASE)/6_eco.odb ECO_PATCH_FILE=\"\$$patches\" ECO_OUTPUT=5_eco_metal \
-	                   ECO_KEEPOUT_FILE=\"\$$keepouts\" ECO_ROUTE_METHOD=$(ECO_LAYOUT_ROUTE) \
-	                   ECO_SPARE_PATTERN='$(ECO_LAYOUT_SPARES)' \
-	                   $(call eco_layout_run,eco_metal,$(ECO_LAYOUT_THREADS),5_eco_metal_\$$round) || exit 1; \
+	               echo \"ECO layout round \$$round: \$$patches, keep-outs from \$${keepouts:-none}, neighbours from \$${reroutes:-none}\"; \
+	               mend=$(ECO_LAYOUT_DIR)/mend_\$$round.json; keepout=$(ECO_LAYOUT_DIR)/keepout_\$$round.txt; \
+	               reroute=$(ECO_LAYOUT_DIR)/reroute_\$$round.txt; \
+	               if ! env ECO_BASE=$(ECO_LAYOUT_BASE)/6_eco.odb ECO_PATCH_FILE=\"\$$patches\" ECO_OUTPUT=5_eco_metal \
+	                   ECO_KEEPOUT_FILE=\"\$$keepouts\" ECO_REROUTE_FILE=\"\$$reroutes\" ECO_REROUTE_OUT=\$$reroute \
+	                   ECO_ROUTE_METHOD=$(ECO_LAYOUT_ROUTE) ECO_SPARE_PATTERN='$(ECO_LAYOUT_SPARES)' \
+	                   $(call eco_layout_run,eco_metal,$(ECO_LAYOUT_THREADS),5_eco_metal_\$$round); then \
+	                   [ -f \$$reroute ] && [ \$$round -lt $(ECO_LAYOUT_ROUNDS) ] || exit 1; \
+	                   reroutes=\"\$$reroutes \$$reroute\"; continue; \
+	               fi; \
 	               env $(SDC_ENV) FINISH_INPUT=5_eco_metal FINISH_OUTPUT=6_eco \
 	                   $(call eco_layout_run,finish,$(ECO_LAYOUT_THREADS),6_eco_\$$round) || exit 1; \
-	               mend=$(ECO_LAYOUT_DIR)/mend_\$$round.json; keepout=$(ECO_LAYOUT_DIR)/keepout_\$$round.txt; \
 	               env $(SDC_ENV) ECO_ROUTE_REPORT=$(ECO_LAYOUT_REPORTS)/5_eco_metal_route.txt \
 	                   ECO_TIMING_MARGIN=$(ECO_LAYOUT_MARGIN) ECO_MEND_FILE=\$$mend ECO_KEEPOUT_FILE=\$$keepout \
-	                   ECO_SPARE_PATTERN='$(ECO_LAYOUT_SPARES)' \
+	                   ECO_REROUTE_OUT=\$$reroute ECO_SPARE_PATTERN='$(ECO_LAYOUT_SPARES)' \
 	                   $(call eco_layout_run,eco_metal_check,$(ECO_LAYOUT_THREADS),6_eco_check_\$$round) && break; \
 	               [ \$$round -lt $(ECO_LAYOUT_ROUNDS) ] || exit 1; \
-	               if [ -f \$$keepout ]; then keepouts=\"\$$keepouts \$$keepout\"; \
+	               if [ -f \$$reroute ] || [ -f \$$keepout ]; then \
+	                   [ ! -f \$$reroute ] || reroutes=\"\$$reroutes \$$reroute\"; \
+	                   [ ! -f \$$keepout ] || keepouts=\"\$$keepouts \$$keepout\"; \
 	               elif [ -f \$$mend ]; then patches=\"\$$patches \$$mend\"; \
 	               else exit 1; fi; \
 	           done && \

@@ -41,6 +41,27 @@ foreach file $::env(ECO_KEEPOUT_FILE) {
     close $stream
 }
 
+# Neighbours opened to the router
+# Held nets that a router marker of an earlier round joined to a changed wire,
+# one name a line. They keep their wires but stay ordinary nets in the
+# scratch copy, so that the router keeps every spacing rule between them and
+# the changed wires and may move them where a marker asks; a neighbour whose
+# wires then differ from the base's counts as another net moved. (Routed
+# again from scratch, each neighbour met new held wires of its own: rounds 1
+# to 3 on a stand-in base left 3, 1 and 1 markers.)
+set reroutes {}
+foreach file $::env(ECO_REROUTE_FILE) {
+    set stream [open $file]
+    foreach line [split [string trim [read $stream]] \n] {
+        if {$line ne ""} {
+            dict set reroutes $line 1
+        }
+    }
+    close $stream
+}
+set reroute_out $::env(ECO_REROUTE_OUT)
+file delete $reroute_out
+
 # Offsets of the router's patches (RECT) in a wire
 # The Tcl decoder cannot return them, so they are read from the wire's own
 # opcode stream, where a RECT (opcode 14) is followed by its last three
@@ -299,6 +320,44 @@ proc report_markers {file} {
     return $markers
 }
 
+# Markers of such a report, each as the list of the nets that it names
+proc marker_net_lists {file} {
+    set stream [open $file]
+    set markers {}
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            set nets {}
+            foreach source $sources {
+                if {[regexp {^net:(.+)$} $source -> net]} {
+                    lappend nets [db_name $net]
+                }
+            }
+            lappend markers $nets
+        }
+    }
+    close $stream
+    if {[llength $markers] != [report_markers $file]} {
+        error "router report $file: [report_markers $file] markers, [llength $markers] source lines"
+    }
+    return $markers
+}
+
+# Nets for the router: the patch's and the neighbours of earlier rounds.
+# A neighbour must be a signal net of the base that the patch leaves alone.
+proc add_reroutes {block touched reroutes} {
+    foreach name [dict keys $reroutes] {
+        set net [find_net $block $name]
+        if {$net eq "NULL"} {
+            error "reroute: no net $name in the base"
+        }
+        if {[$net isSpecial] || [$net getSigType] ni {SIGNAL}} {
+            error "reroute: $name is a [$net getSigType] net and stays as the base has it"
+        }
+        dict set touched [$net getName] 1
+    }
+    return $touched
+}
+
 set results [open $report_file w]
 puts $results "ECO route of $::env(ECO_PATCH_FILE) on $base_odb, method $method"
 
@@ -314,8 +373,9 @@ if {$method eq "held"} {
     set cells_before [block_cells $final_block]
     set wires_before [block_wires $final_block]
     set touched [apply_patch $final_block $patch $spare_pattern]
+    set to_route [add_reroutes $final_block $touched $reroutes]
     destroy_wires $final_block [dict keys $touched]
-    set routed [routed_nets $final_block [dict keys $touched]]
+    set routed [routed_nets $final_block [dict keys $to_route]]
     odb::write_def $final_block $stem.held.def
 
     # Scratch copy from the DEF
@@ -334,7 +394,7 @@ if {$method eq "held"} {
     set held 0
     foreach net [$block getNets] {
         set wire [$net getWire]
-        if {[$net isSpecial] || $wire eq "NULL" || [dict exists $touched [$net getName]]} {
+        if {[$net isSpecial] || $wire eq "NULL" || [dict exists $to_route [$net getName]]} {
             continue
         }
         set swire [odb::dbSWire_create $net ROUTED]
@@ -370,11 +430,12 @@ if {$method eq "held"} {
             [expr {[ord::microns_to_dbu $x2] + $margin}] [expr {[ord::microns_to_dbu $y2] + $margin}]
     }
     puts $results "keep-outs from the router check: [llength $keepouts]"
+    puts $results "neighbours opened to the router: [dict size $reroutes]"
     puts "ECO route: $held nets held, [llength $routed] to route: [join $routed {, }]"
 } else {
     # Plain incremental route on the base database
-    if {[llength $keepouts]} {
-        error "keep-outs of the router check apply to the held route only"
+    if {[llength $keepouts] || [dict size $reroutes]} {
+        error "keep-outs and neighbours of the router check apply to the held route only"
     }
     read_db $base_odb
     set block [ord::get_db_block]
@@ -406,9 +467,53 @@ set markers [report_markers $drc_report]
 puts $results [format "detailed route: %d passes, %.1f min, %d router markers" $passes \
     [expr {([clock seconds] - $start) / 60.0}] $markers]
 
+# Markers left by the scratch route
+# A marker that names a changed net stops the round, and a held signal net
+# that it names is opened to the router in the next round, which the make
+# file's loop starts. A marker that names only an opened neighbour and held
+# nets is listed and left to the router check in the patched database, which
+# checks around the opened neighbours too: on a stand-in base, an opened
+# neighbour's unchanged wire read a metal spacing to a held clock wire in the
+# scratch copy, 28 um from the marker that had opened it, which the router
+# could not repair in 21 passes.
+set patched_markers 0
+set neighbours {}
 if {$markers > 0} {
+    foreach nets [marker_net_lists $drc_report] {
+        set found {}
+        set patched 0
+        foreach name $nets {
+            set net [find_net $final_block $name]
+            if {$net eq "NULL"} {
+                continue
+            }
+            set db_name [$net getName]
+            if {[dict exists $touched $db_name]} {
+                set patched 1
+            } elseif {$method eq "held" && ![dict exists $to_route $db_name] && ![$net isSpecial]
+                      && [$net getSigType] eq "SIGNAL"} {
+                lappend found $db_name
+            }
+        }
+        if {$patched || $method ne "held"} {
+            incr patched_markers
+            lappend neighbours {*}$found
+        } else {
+            puts $results "marker left to the router check: [join $nets {, }]"
+        }
+    }
+    set neighbours [lsort -unique $neighbours]
+    puts $results "markers on changed nets: $patched_markers; neighbours in them, to open to the router: [llength $neighbours]"
+}
+if {$patched_markers > 0} {
     close $results
-    error "$markers router markers left after the ECO's detailed route"
+    if {[llength $neighbours]} {
+        set stream [open $reroute_out w]
+        puts $stream [join $neighbours \n]
+        close $stream
+        error "$patched_markers router markers on changed nets after the ECO's detailed route, neighbours written to $reroute_out"
+    }
+    error "$patched_markers router markers on changed nets after the ECO's detailed route"
 }
 foreach name $routed {
     if {[[$block findNet $name] getWire] eq "NULL"} {
@@ -482,6 +587,7 @@ proc copy_wire {source target_block} {
 }
 
 if {$method eq "held"} {
+    destroy_wires $final_block [lmap name $routed {expr {[dict exists $touched $name] ? [continue] : $name}}]
     foreach name $routed {
         copy_wire [[$block findNet $name] getWire] $final_block
     }
@@ -562,6 +668,10 @@ foreach name $moved {
 }
 puts $results "changed nets:"
 foreach name [lsort [dict keys $touched]] {
+    puts $results "  $name"
+}
+puts $results "neighbours opened to the router:"
+foreach name [lsort [dict keys $reroutes]] {
     puts $results "  $name"
 }
 puts $results "wire boxes (dbu):"

@@ -7,6 +7,7 @@ set margin $::env(ECO_TIMING_MARGIN)
 # Changed nets, as the route report lists them
 set stream [open $::env(ECO_ROUTE_REPORT)]
 set names {}
+set neighbours {}
 set boxes {}
 set section ""
 foreach line [split [read $stream] \n] {
@@ -15,6 +16,8 @@ foreach line [split [read $stream] \n] {
     }
     if {$section eq "changed nets" && [regexp {^  (\S+)$} $line -> name]} {
         lappend names $name
+    } elseif {$section eq "neighbours opened to the router" && [regexp {^  (\S+)$} $line -> name]} {
+        lappend neighbours $name
     } elseif {$section eq "wire boxes (dbu)" && [regexp {^  (\S+) (-?\d+) (-?\d+) (-?\d+) (-?\d+)$} $line -> name x1 y1 x2 y2]} {
         dict set boxes $name [list $x1 $y1 $x2 $y2]
     }
@@ -24,22 +27,45 @@ if {[llength $names] == 0} {
     error "no changed nets in $::env(ECO_ROUTE_REPORT)"
 }
 
+# A net's name as the database keeps it
+# The marker report's sources, read as a Tcl list, lose the escapes of the
+# brackets (u_port0.seq_req_flow[3]), which the database and the route
+# report's names keep (u_port0.seq_req_flow\[3\]).
+proc db_net_name {block name} {
+    if {[$block findNet $name] ne "NULL"} {
+        return $name
+    }
+    set escaped [string map {[ \\[ ] \\]} $name]
+    if {[$block findNet $escaped] ne "NULL"} {
+        return $escaped
+    }
+    error "router check: marker names net $name, which is not in the database"
+}
+
 # Router check around the changed nets
 # The router of the scratch copy takes the held wires as fixed shapes and
 # did not see a corner spacing between a changed wire and a held one, which
 # the checker finds in this database. Each changed net's wires are checked
 # in a box 5 um larger, so that the checker's false markers at the box edges
-# stay away from them, and only markers on a changed net count. Their places
-# become keep-outs for the changed wires in the next round.
+# stay away from them, and only markers on a changed net count. A held
+# signal net in such a marker is opened to the router in the next round: it
+# keeps its wires as an ordinary net of the scratch copy, which the router
+# checks against the changed wires and may move. A marker with no such net
+# becomes a keep-out for the changed wires instead. (Keep-outs alone failed
+# on a stand-in base: the router left the spare tie net crossing the box
+# around a corner spacing beside it.) Opened nets count as changed here.
 source $::env(PROJECT_ROOT)/flow/scripts/route_layers.tcl
 set changed {}
-foreach name $names {
+foreach name [concat $names $neighbours] {
     dict set changed $name 1
 }
 set keepout_file $::env(ECO_KEEPOUT_FILE)
 file delete $keepout_file
+set reroute_file $::env(ECO_REROUTE_OUT)
+file delete $reroute_file
 set found {}
 set keepouts {}
+set reroutes {}
 set reach [ord::microns_to_dbu 5.0]
 set check_file $::env(REPORTS_DIR)/6_eco_check_drc.rpt
 set check_report [open $::env(REPORTS_DIR)/6_eco_check.txt w]
@@ -59,7 +85,7 @@ dict for {name box} $boxes {
             set nets {}
         } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
             set nets [lmap source $sources {
-                expr {[regexp {^net:(.+)$} $source -> net] ? $net : [continue]}
+                expr {[regexp {^net:(.+)$} $source -> net] ? [db_net_name $block $net] : [continue]}
             }]
         } elseif {[regexp {^\s*bbox = (.*)$} $line -> place]} {
             if {[llength [lmap net $nets {expr {[dict exists $changed $net] ? $net : [continue]}}]] == 0} {
@@ -70,7 +96,21 @@ dict for {name box} $boxes {
                       -> x1 y1 x2 y2 layer]} {
                 error "router check: unread marker place '$place'"
             }
-            dict set keepouts [list $layer $x1 $y1 $x2 $y2] 1
+            set held {}
+            foreach net $nets {
+                set db_net [$block findNet $net]
+                if {$db_net ne "NULL" && ![dict exists $changed $net] && ![$db_net isSpecial]
+                    && [$db_net getSigType] eq "SIGNAL"} {
+                    lappend held $net
+                }
+            }
+            if {[llength $held]} {
+                foreach net $held {
+                    dict set reroutes $net 1
+                }
+            } else {
+                dict set keepouts [list $layer $x1 $y1 $x2 $y2] 1
+            }
         }
     }
     close $stream
@@ -82,10 +122,19 @@ foreach marker [dict keys $found] {
 puts $check_report "router check: [dict size $boxes] routed nets, $markers markers on changed nets"
 close $check_report
 if {$markers} {
-    set stream [open $keepout_file w]
-    puts $stream [join [dict keys $keepouts] \n]
-    close $stream
-    error "router check: $markers markers on the changed nets, keep-outs written to $keepout_file"
+    if {[dict size $reroutes]} {
+        set stream [open $reroute_file w]
+        puts $stream [join [dict keys $reroutes] \n]
+        close $stream
+    }
+    if {[dict size $keepouts]} {
+        set stream [open $keepout_file w]
+        puts $stream [join [dict keys $keepouts] \n]
+        close $stream
+    }
+    error "router check: $markers markers on the changed nets, [dict size $reroutes] neighbours to open\
+           ([expr {[dict size $reroutes] ? $reroute_file : "none"}]), [dict size $keepouts] keep-outs\
+           ([expr {[dict size $keepouts] ? $keepout_file : "none"}])"
 }
 
 # Worst path through a net at one corner: slack in ps and endpoint pin
