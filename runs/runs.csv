@@ -71,3 +71,6 @@ cts_33,cts,,,,,,,2768,6,"as cts_29 with 5: mean 349.4 ps, 1,984 tree buffers, 37
 signoff_13,finish (sign-off of 6_final),-0.0152,-0.0152,-0.0107,0,0,,3509,126,"release run of 280298a from an empty build folder: route 70.3 min; the ECO round stopped on EST-0104 after its clock-pin mend swapped two leaf buffers under the extraction, so sign-off judged 6_final: SIGNOFF FAIL on slack and electrical only (26 pass, the tie-net and outline faults of signoff_12 gone); clk mean arrival 328.0 ps at SS, clock-pin slew 50.9 ps at TT, standard cells 21.14 mW"
 ck3,eco (scratch),,,,,,,,4,"280298a's 6_final with 799ab27's clock-pin mend and design repair: 2 leaf buffers to BUFx6f (50.6 and 47.6 ps at SS), repair_design runs (93 buffers in 60 nets)"
 signoff_14,eco (stopped),,,,,,,,150,"release run of 799ab27 from an empty build folder: stages to 6_final with the same slack tables as signoff_13 (route 88.9 min); ECO round: 2 leaf buffers sized for clock-pin slew, 93 slew buffers in 60 nets, 38 hold buffers and 4 hold-mend cells, +6.0 ps hold at FF in the round's view, slew mend found nothing; stopped in the round's detailed route when the session landed"
+eco_dress_1,eco-layout (stand-in),,,,,,,,90,"metal revision on 799ab27's 6_final taken as 6_eco (digests of that file), 4 router threads: keep-outs alone stopped in round 2 (2 markers between the spare tie net of cluster 30 and its keep-out box); neighbours removed and routed again: 3, 1 and 1 markers in rounds 1 to 3, round 4 stopped for memory; neighbours opened to the router (f5266fa): router check clean in round 2, 0 other nets moved, 15 min"
+signoff_15,eco (sign-off and release bars),0.0128,0.000,0.0021,0,0,20127,3897,188,"release run of cb831dc from an empty build folder, 8 router threads: route 93.3 min, ECO round 49.4 min (one round), sign-off 16.1 min: SIGNOFF PASS (28 passed), release bars pass (29); clk mean arrival 329.2 ps at SS, standard-cell power 21.18 mW, port registers 26.7 ps, clock-pin slew 44.6 ps, 952 spare cells; second make signoff in the same folder ran no flow stage; release 1.3"
+signoff_16,eco-layout (sign-off and release bars),0.0128,0.000,0.0021,0,0,,3897,61,"metal revision of f5266fa on signoff_15's 6_eco: 4 spares, 12 changed nets in two rounds (3 neighbours opened, 0 other nets moved), 11 of 43 GDS layers changed; patched paths +285.0 ps setup SS, +10.3 ps hold FF; SIGNOFF PASS aulla_ftm-eco (29 passed), release bars pass (30); own scan-shift failed for want of the base's scan chain report in the build folder, passed with it; release 1.3.1"

@@ -18,6 +18,17 @@ and the congestion map are `runs/signoff_10.png` and `runs/signoff_10_congestion
 
 ## Targets and results
 
+Signed off and released since this table: release 1.3, the base with spare cells (flow of
+commit `cb831dc`, run `signoff_15`: one clean `make signoff` from an empty build folder,
+`SIGNOFF PASS`, then `make release-bars` passed on the same database), and release 1.3.1,
+its metal revision (commit `f5266fa`, run `signoff_16`: `make eco-signoff`, `SIGNOFF PASS
+aulla_ftm-eco`, and `make eco-release-bars` passed). Release 1.3's main figures against
+release 1.2 are in `runs/signoff_15.rst` (setup +12.8 ps at SS, hold +2.1 ps at FF, `clk`
+mean arrival 329.2 ps at SS, 3,897 hold cells, standard-cell power 21.18 mW, port
+registers within 26.7 ps, clock-pin slew 44.6 ps, IR 1.63 / 1.76% at sign-off's load,
+SLVT 4.8%, 952 spare cells); release 1.3.1's in `runs/signoff_16.rst`. The table below is
+still release 1.2's.
+
 Signed off and released: release 1.2, whose flow is that of commit `0691bd2`. Its
 database comes from the release runs `signoff_9` and `signoff_10` (`runs/signoff_9.rst`):
 `make signoff` of commit `ea1405c` in a clean clone beside the checkout built every stage
@@ -29,7 +40,7 @@ folders emptied, ran the ECO round, sign-off and views again (`signoff_10`), and
 checks pass, the lock among them, and six have nothing to judge (frozen, antenna,
 rebuilt, levels, faults, record). `signoff/pending` is empty. No clean `make signoff` of
 `0691bd2` from an empty build folder was run. The figures below are from run `signoff_10`
-unless the row names another run. The checkout's own flow is that of release 1.3, which is not signed off (see Open). Release 1.2's RTL is frozen at `772148b`; release 1.3 changes it only by ID's revision ties, and the bench and its
+unless the row names another run. The checkout's own flow is that of release 1.3 (signed off by `signoff_15`). Release 1.2's RTL is frozen at `772148b`; release 1.3 changes it only by ID's revision ties, and the bench and its
 data are locked. Release 1.1 (commit `21e8c31`, run `signoff_8`) stays buildable from its
 checkout.
 
@@ -70,6 +81,28 @@ sign-off. The own four-state check after reset passes.
 ## What is closed and what is open
 
 Closed:
+- Release 1.3, the base with spare cells (issue of release 1.3, part 1): run `signoff_15`
+  (commit `cb831dc`, `runs/signoff_15.rst`), one clean `make signoff` from an empty build
+  folder, `SIGNOFF PASS` in both modes at SS, TT and FF, and `make release-bars` passed on
+  the same database. Every target of release 1.2 is still met (table in the record). 952
+  spare cells in 52 clusters and the revision group, 2.0% of the standard cells
+  (`runs/signoff_15_spares.rst`, picture `runs/signoff_15_spares.png`); ID's revision
+  bits on tie cells of their own. The slew mend of the ECO round had nothing to do. A
+  second `make signoff` in the same folder ran no flow stage (every stage `up to date`,
+  the digests of `6_eco.odb` and `6_eco.gds` unchanged); they are in `eco/base.sha256`.
+  Hand-off reports from the run's clone: `runs/signoff_15_ir.rst`,
+  `runs/signoff_15_ir_signoff_load.rst`, `runs/signoff_15_timing.rst`,
+  `runs/signoff_15_views.rst`, `runs/signoff_15_tree.rst`.
+- Release 1.3.1, the metal revision (part 2): run `signoff_16` (commit `f5266fa`,
+  `runs/signoff_16.rst`, `eco/change_note.rst`) from the base's signed-off `6_eco`, checked
+  against its digests, with no base stage run: four spares (two spare ties for ID bits 0
+  and 1, one `AND2x2` a port), 0 cells changed, 12 changed nets routed in two rounds with 3
+  held neighbours opened to the router and 0 other nets moved, 11 of 43 GDS layers changed
+  (M1 to M6, V1 to V5), patched paths +285.0 ps setup at SS and +10.3 ps hold at FF.
+  `SIGNOFF PASS aulla_ftm-eco` with `frozen`, `equiv` and `rtl`, and the release bars
+  passed. The route now opens the held nets that a router marker names in place of
+  keep-outs alone, which failed on a stand-in base (plan section Metal revisions, run
+  `eco_dress_1`).
 - Interface specification, plan, review table, integration notes and reference model
   (`doc/`, `model/`).
 - Full RTL at `STAGES` 8, frozen; self-checking bench, now locked with its data; two
@@ -129,45 +162,19 @@ Closed:
   `make tree-table`.
 
 Open (none of them is a sign-off item):
-- Release 1.3 is not signed off. Its flow is in this checkout (commit `799ab27` is the one
-  last run): 1,006 spare cells in 55 clusters and 16 spare ties (`flow/scripts/spares.tcl`,
-  plan section Spare cells), ID's revision bits on tie cells of their own
-  (`rtl/ftm_tie.sv`), the outline of RTL freeze taken as a fixed size at floorplan, an
-  H-tree divided until a branch holds fewer than 7 leaves (`flow/scripts/cts.py`,
-  `runs/tree_4.rst`), scan-enable nets repaired with the test pins live at the tree and
-  route stages, and an ECO round that reads only the flow's own extraction, repairs hold
-  to 6 ps and design rules at a 15% slew margin, mends clock-pin slew on the extraction,
-  and repeats while the flow's hold is under 2 ps; GDS without time stamps. Its runs:
-  - `signoff_12` (`095f839`, `runs/signoff_12.rst`): `SIGNOFF FAIL`. The tie cells and
-    tie nets shared names, which stopped Yosys in seven checks and, in the SPEF reader,
-    left the 55 tie nets without parasitics (diagnosed since on that run's files); hold
-    -0.7 ps at FF; clock-pin slew 64.4 ps; the die grew over the locked outline.
-  - `signoff_13` (`280298a`, `runs/signoff_13.rst`): from an empty build folder; the ECO
-    round stopped on `EST-0104` after its new clock-pin mend, so sign-off judged
-    `6_final`. There only slack and electrical fail (what the ECO round repairs); the
-    checks of the name and outline faults pass, and `clk` mean arrival is 328.0 ps at SS,
-    clock-pin slew 50.9 ps at TT, standard-cell power 21.14 mW (target below 21.3).
-  - `signoff_14` (`799ab27`, from an empty build folder): the stages to `6_final` gave the
-    same slack tables as `signoff_13`'s (the two builds repeat); in the ECO round the
-    clock-pin mend sized two leaf buffers, `repair_design` took the 62 slew misses, the
-    hold repair and mend left +6.0 ps at FF in the round's own view, and the slew mend had
-    nothing to do (`Slew mend: 0 nets mended`), as the issue asks. The run was still in
-    the round's detailed route (its second pass) when the session had to land, and was
-    stopped there: no sign-off of its `6_eco`, no release bars, no digests, no spare
-    table of a released base, no second `make signoff`.
-  - The standard-cell power of `signoff_13`'s `6_final` is 0.16 mW under its target, and
-    the ECO round adds cells; it may miss the target once the round is in.
-- Release 1.3.1, the metal revision (plan section Metal revisions, `eco/change_note.rst`):
-  the patches in `eco/`, its sign-off configuration `signoff/aulla_ftm-eco.toml`, and the
-  targets `eco-source`, `eco-function`, `eco-synth`, `eco-patch`, `eco-layout`,
-  `eco-signoff`, `eco-release-bars` and `eco-gds-layers`. `make eco-function` passes
-  (lock, design, bench, coverage, mutants on the patched copy). A trial on `signoff_12`'s
-  `6_final` as a stand-in base (run `eco_trial_1`) built the patch from four spares (two
-  spare ties for revision bits 0 and 1, one `AND2x2` a port for `encode_valid`), proved its
-  six cut points, routed the 12 changed nets in metal with no other net moved and no cell
-  changed, kept +14.7 ps of hold at FF and +386.6 ps of setup at SS on the patched paths,
-  and changed 11 of 43 GDS layers (M1 to M6, V1 to V5). Sign-off of the revision has not
-  run, since there is no signed-off base.
+- Release 1.3.1, the metal revision, views: not rebuilt. A first `make eco-views` (make
+  views with the revision's folder as `FLOW_DIR`) started the base's stages in that folder
+  and was stopped and taken out (`runs/signoff_16.rst`); the views of release 1.3.1 need a
+  target that reads the revision's `6_eco` without the base's stage prerequisites.
+- `make eco-signoff` in a build folder that holds only the base's `6_eco` files fails its
+  own scan-shift check, which reads the base's scan chain report; `signoff_16` passed it
+  with that report copied in. The make file does not say that it needs the report.
+- Release 1.3's hold margin at FF is +2.1 ps (`signoff_15`): enough for the block's sign-off
+  and for metal revisions that keep every other wire, but thin against flat timing at the
+  chip, which can read hold inside a block a few picoseconds worse.
+- After the ECO round's detailed route one signal pin reads 290.8 ps at SS, 90.9% of the
+  limit (`_26930_/A1`, `signoff_15`), where the round's slew mend, which runs before that
+  route, saw none over 90%. The clock gates' enable and scan-enable pins read at most 87%.
 - Weaknesses found on the way: the locked bench's `reset_offsets` run reads targets 1, 3, 5
   and 6 as address 0 under Verilator 5.046, so most of its rounds test ID and CONTROL
   rather than the memory windows; under the name `aulla_ftm-eco` sign-off's `lock` check
@@ -241,10 +248,17 @@ the content of its inputs changes.
 
 | Release | Commit | Signed off | Runs |
 |---|---|---|---|
-| 1.3 | `799ab27` (flow), records in later commits | no: `signoff_12` `SIGNOFF FAIL`; `signoff_13` stopped in the ECO round (sign-off of `6_final` failed on slack and electrical); `signoff_14` stopped at the session's end | `signoff_12` (`095f839`): `make signoff` and `make release-bars` (`runs/signoff_12.rst`); `signoff_13` (`280298a`, `runs/signoff_13.rst`); `signoff_14` (`799ab27`): `make signoff`, stopped in the ECO round |
+| 1.3.1 | `f5266fa` (flow of the revision), records in later commits | yes: `SIGNOFF PASS aulla_ftm-eco`, and `signoff run --release` passed | `signoff_16`: `make eco-signoff` and `make eco-release-bars` on the base of `signoff_15` (`runs/signoff_16.rst`); views not rebuilt |
+| 1.3 | `cb831dc` (flow of `799ab27`), records in later commits | yes: `SIGNOFF PASS`, and `signoff run --release` passed | `signoff_15`: one `make signoff` from an empty build folder (with views and views-check) and `make release-bars` on the same database (`runs/signoff_15.rst`); earlier runs `signoff_12` to `signoff_14` failed or were stopped |
 | 1.2 | `0691bd2` (flow), with its records in `70494f3` | yes: `SIGNOFF PASS`, and `signoff run --release` passed | `signoff_9` (stages to `6_final`) and `signoff_10`: ECO round, sign-off of `6_eco`, `make release-bars` on the same database, `make views` and `make views-check` (`runs/signoff_9.rst`, `runs/signoff_10_views.rst`) |
 | 1.1 | `21e8c31` | yes: `SIGNOFF PASS`, and `signoff run --release` passed; superseded by 1.2 | `signoff_8`: `make signoff` (sign-off of `6_eco`), `make release-bars` on the same database, `make views` and `make views-check` (`runs/signoff_8.rst`, `runs/signoff_8_views.rst`) |
 | 1.0 | `0655b32` | no: hold and slew stood open; superseded by 1.1 | `signoff_4`, views of its `6_final` (`runs/signoff_4_views.rst`) |
+
+Release 1.3 is built by `make signoff SIGNOFF_RECORD=1` and then `make release-bars` in a
+checkout of `cb831dc` from an empty build folder, as run `signoff_15` did. Release 1.3.1 is
+built by `make eco-signoff SIGNOFF_RECORD=1` and `make eco-release-bars` in a checkout of
+`f5266fa` or later whose `build/flow` holds release 1.3's `6_eco` files (checked against
+`eco/base.sha256`) and its `reports/scan_chains.txt`, as run `signoff_16` did.
 
 Release 1.2 is built by `make signoff` and then `make release-bars` in a checkout of
 commit `70494f3`, which differs from `0691bd2` only in records and documents
