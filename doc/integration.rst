@@ -383,7 +383,8 @@ of the release views is recorded in ``runs/signoff_10_views.rst``.
 Spare cells and revisions
 -------------------------
 
-The block carries 990 spare gates in 55 clusters and 16 spare ties, so that a change
+The block carries 952 spare cells: 52 clusters of 18 cells and 16 spare ties of the revision
+group (release 1.3, run ``signoff_15``), so that a change
 after the base masks are made can be built in metal (plan section Spare cells). Each
 cluster holds inverters, buffers, ``NAND2``, ``NOR2``, ``AND2``, ``OR2``, ``XOR2``,
 ``XNOR2``, ``AO22``, ``AOI22``, ``OAI22``, ``HB`` delay cells and tie cells, all LVT, with
@@ -394,9 +395,12 @@ leaves them as they are. They draw leakage only. The block has no spare flip-flo
 ID's revision field (bits 7:0) comes from eight tie cells, one a bit, named
 ``u_ahb_slave.gen_revision[i].u_tie.gen_tie.u_cell``. Eight spare ties of each value
 (``spare_revision_TIEHIx1_<n>`` and ``spare_revision_TIELOx1_<n>``) stand beside them, so a
-new revision changes only the wiring of these bits. Release 1.3 reads ``0x4654_4D01``. It is
-not signed off yet (run ``signoff_12``), so the figures of the other sections stay those of
-release 1.2.
+new revision changes only the wiring of these bits. Release 1.3 reads ``0x4654_4D01`` and is
+signed off by run ``signoff_15``; release 1.3.1, its metal revision, reads ``0x4654_4D02``
+and is signed off by run ``signoff_16`` (``eco/change_note.rst``; masks M1 to M6 and V1 to
+V5). The figures of the other sections are still those of release 1.2; release 1.3's are
+in ``runs/signoff_15.rst`` and its views' read-back in ``runs/signoff_15_views.rst``. The
+views of release 1.3.1 were not rebuilt.
 
 A metal revision of the block is a new GDS, netlist, SPEF and timing model on the same
 LEF abstract, outline, pins and supply layers. Its own sign-off holds the cells and their

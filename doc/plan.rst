@@ -439,7 +439,10 @@ the bus flops fill. The grid is laid out once the cells are globally placed
 (``flow/scripts/spares.tcl``), and the placement stage legalizes the clusters among the
 logic. On the placement of commit ``6966bd0`` this gave 55 clusters (30 on the coarse
 grid, 11 in the ingress windows, 8 in the register block and 6 by the bridge), 990 spare
-gates and 55 input ties, with no cluster spread over more than 10 um.
+gates and 55 input ties, with no cluster spread over more than 10 um. On the fixed outline
+of the released base (run ``signoff_15``) it gave 52 clusters of 18 cells (936) and, with
+the revision group's 16 ties, 952 spare cells, 2.0% of the standard cells
+(``runs/signoff_15_spares.rst``).
 
 The mix holds no flip-flops. A spare flop must be clocked and on a scan chain in the base,
 so it adds sinks to a tree whose port registers are held within 50 ps of their mean, and
