@@ -77,11 +77,13 @@ load. ``make spare-table SPARE_SOURCE=eco``: 4 of 952 spares in use.
 Views
 -----
 
-Not rebuilt for the revision. A first ``make eco-views`` target, which called ``make views``
-with ``FLOW_DIR`` set to the revision's folder, started the base's stages from synthesis
-in that folder through ``make views``' prerequisites; it was stopped at the scan stage and
-taken out before landing. The revision's ``6_eco`` files were not touched (their times
-are those of the run). The views of release 1.3.1 are open.
+Not made by the run itself: its first ``make eco-views`` target called ``make views`` with
+the revision's folder as ``FLOW_DIR``, and ``make views`` has the base's stages as
+prerequisites, so it started them from synthesis in that folder; it was stopped at the
+scan stage, with the revision's ``6_eco`` files untouched. The landed target calls ``make
+-o gds views views-check``, which keeps make from running the stages. It then wrote the
+four models, their SDCs, the abstract and the netlists from the revision's ``6_eco``, and
+the read-back passed for all four models (``runs/signoff_16_views.rst``).
 
 Note for the chip team
 ----------------------

@@ -41,6 +41,7 @@ step scan-shift make scan-shift SCAN_DB="$eco_db" SCAN_DIR=build/eco/checks/scan
 step slvt-share make slvt-share SLVT_DB="$eco_db" SLVT_DIR=build/eco/checks/slvt-share
 step spare-table make spare-table SPARE_SOURCE=eco
 step gds-layers make eco-gds-layers
+step views make eco-views
 
 [ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
 echo "$passed passed, $failed failed"

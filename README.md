@@ -162,10 +162,10 @@ Closed:
   `make tree-table`.
 
 Open (none of them is a sign-off item):
-- Release 1.3.1, the metal revision, views: not rebuilt. A first `make eco-views` (make
-  views with the revision's folder as `FLOW_DIR`) started the base's stages in that folder
-  and was stopped and taken out (`runs/signoff_16.rst`); the views of release 1.3.1 need a
-  target that reads the revision's `6_eco` without the base's stage prerequisites.
+- Views of release 1.3.1: written and read back by `make eco-views` in the clone of
+  `signoff_16`, with the landing's `mk/eco_signoff.mk` in place of `f5266fa`'s, so not from a
+  clean checkout (`runs/signoff_16_views.rst`); `make eco-signoff` now runs it, but no
+  release run has yet.
 - `make eco-signoff` in a build folder that holds only the base's `6_eco` files fails its
   own scan-shift check, which reads the base's scan chain report; `signoff_16` passed it
   with that report copied in. The make file does not say that it needs the report.
@@ -214,6 +214,7 @@ model` also needs Debian's `rumur`.
 | `make place` | Synthesis, floorplan, scan, power grid and placement |
 | `make signoff` | Every stage to GDS with the ECO round (up to `ECO_ROUNDS`, 3, while the flow's own timing shows a miss), then `signoff` and the project's own checks |
 | `make eco-timing-selftest` | Shows the ECO round's decision script asking for another round on a miss and failing on a garbled or partial slack table |
+| `make eco-signoff`, `make eco-release-bars` | Release 1.3.1, the metal revision, on release 1.3's `6_eco` in `build/flow` (checked against `eco/base.sha256`): patch from spares, metal route, sign-off with `signoff/aulla_ftm-eco.toml`, own checks, layer comparison and views (`eco-patch`, `eco-layout`, `eco-gds-layers`, `eco-views`) |
 | `make pictures` | Layout picture, floorplan picture and routing congestion map of `PICTURE_SOURCE` (default `6_final`) |
 | `make views` | Hand-off views of the final database into `build/views`, after sign-off has judged it |
 | `make views-check` | Reads the abstract and each timing model back and times a path through them |
@@ -248,7 +249,7 @@ the content of its inputs changes.
 
 | Release | Commit | Signed off | Runs |
 |---|---|---|---|
-| 1.3.1 | `f5266fa` (flow of the revision), records in later commits | yes: `SIGNOFF PASS aulla_ftm-eco`, and `signoff run --release` passed | `signoff_16`: `make eco-signoff` and `make eco-release-bars` on the base of `signoff_15` (`runs/signoff_16.rst`); views not rebuilt |
+| 1.3.1 | `f5266fa` (flow of the revision), records in later commits | yes: `SIGNOFF PASS aulla_ftm-eco`, and `signoff run --release` passed | `signoff_16`: `make eco-signoff` and `make eco-release-bars` on the base of `signoff_15` (`runs/signoff_16.rst`); views by `make eco-views` in its clone (`runs/signoff_16_views.rst`) |
 | 1.3 | `cb831dc` (flow of `799ab27`), records in later commits | yes: `SIGNOFF PASS`, and `signoff run --release` passed | `signoff_15`: one `make signoff` from an empty build folder (with views and views-check) and `make release-bars` on the same database (`runs/signoff_15.rst`); earlier runs `signoff_12` to `signoff_14` failed or were stopped |
 | 1.2 | `0691bd2` (flow), with its records in `70494f3` | yes: `SIGNOFF PASS`, and `signoff run --release` passed | `signoff_9` (stages to `6_final`) and `signoff_10`: ECO round, sign-off of `6_eco`, `make release-bars` on the same database, `make views` and `make views-check` (`runs/signoff_9.rst`, `runs/signoff_10_views.rst`) |
 | 1.1 | `21e8c31` | yes: `SIGNOFF PASS`, and `signoff run --release` passed; superseded by 1.2 | `signoff_8`: `make signoff` (sign-off of `6_eco`), `make release-bars` on the same database, `make views` and `make views-check` (`runs/signoff_8.rst`, `runs/signoff_8_views.rst`) |
