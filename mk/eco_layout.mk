@@ -33,17 +33,56 @@ eco_layout_run = $(ECO_LAYOUT_ORFS) NUM_CORES=$(2) RUN_SCRIPT=$(PROJECT_ROOT)/fl
     RUN_LOG_NAME_STEM=$(3) run
 ECO_LAYOUT_PLATFORM = $(ECO_LAYOUT_DIR)/objects/platform_layout.txt
 
-.PHONY: eco-layout eco-base-check
+.PHONY: eco-layout eco-base-check eco-base-check-selftest
 
-# The base must be the released database, byte for byte. Its stages are
-# never run from here.
+# The base must be the released database, byte for byte, with every file of it
+# that the revision's stages and sign-off read. Its stages are never run from here.
+ECO_BASE_FILES := 6_eco.odb 6_eco.gds 6_eco.v 6_eco.def 6_eco.spef 6_eco.sdc reports/scan_chains.txt
+
+# $(call eco_base_check,base folder,digest file)
+eco_base_check = base=$(1); digests=$(2); \
+    [ -f $$digests ] || { echo "eco-base-check: FAIL, no digests in $$digests"; exit 1; }; \
+    for file in $(ECO_BASE_FILES); do \
+        grep -q "  $$file$$" $$digests || { echo "eco-base-check: FAIL, $$digests has no digest of $$file"; exit 1; }; \
+    done; \
+    bad=$$(cd $$base && sha256sum --check --strict --quiet $$digests 2>/dev/null | sed -n 's/: FAILED.*//p'); \
+    [ -z "$$bad" ] || { for file in $$bad; do \
+            if [ -f $$base/$$file ]; then echo "eco-base-check: FAIL, $$base/$$file differs from its digest"; \
+            else echo "eco-base-check: FAIL, $$base/$$file is missing"; fi; \
+        done; exit 1; }; \
+    (cd $$base && sha256sum --check --strict --quiet $$digests) || \
+        { echo "eco-base-check: FAIL, sha256sum could not check $$base against $$digests"; exit 1; }; \
+    echo "eco-base-check: the $(words $(ECO_BASE_FILES)) files of $$base match $$digests"
+
 eco-base-check:
-	@[ -f $(ECO_LAYOUT_DIGESTS) ] || { echo "eco-layout: FAIL, no digests in $(ECO_LAYOUT_DIGESTS)"; exit 1; }
-	@for file in 6_eco.odb 6_eco.gds; do \
-	    grep -q "  $$file$$" $(ECO_LAYOUT_DIGESTS) || { echo "eco-layout: FAIL, $(ECO_LAYOUT_DIGESTS) has no digest of $$file"; exit 1; }; \
+	@$(call eco_base_check,$(ECO_LAYOUT_BASE),$(ECO_LAYOUT_DIGESTS))
+
+# A missing report, a changed netlist and an unlisted file must each stop the check
+ECO_BASE_SELFTEST_DIR = $(PROJECT_ROOT)/$(BUILD)/eco/base_check_selftest
+
+eco-base-check-selftest:
+	@rm -rf $(ECO_BASE_SELFTEST_DIR) && mkdir -p $(ECO_BASE_SELFTEST_DIR)/base/reports
+	@cd $(ECO_BASE_SELFTEST_DIR)/base && for file in $(ECO_BASE_FILES); do echo "$$file" > $$file; done && \
+	    sha256sum $(ECO_BASE_FILES) > ../good.sha256
+	@($(call eco_base_check,$(ECO_BASE_SELFTEST_DIR)/base,$(ECO_BASE_SELFTEST_DIR)/good.sha256)) \
+	    > $(ECO_BASE_SELFTEST_DIR)/good.log 2>&1 || { cat $(ECO_BASE_SELFTEST_DIR)/good.log; echo "selftest FAIL: a good base failed"; exit 1; }
+	@echo "eco-base-check case good: $$(tail -n 1 $(ECO_BASE_SELFTEST_DIR)/good.log)"
+	@grep -v scan_chains $(ECO_BASE_SELFTEST_DIR)/good.sha256 > $(ECO_BASE_SELFTEST_DIR)/unlisted.sha256
+	@for case in missing changed unlisted; do \
+	    rm -rf $(ECO_BASE_SELFTEST_DIR)/$$case && cp -r $(ECO_BASE_SELFTEST_DIR)/base $(ECO_BASE_SELFTEST_DIR)/$$case; \
+	    digests=$(ECO_BASE_SELFTEST_DIR)/good.sha256; \
+	    case $$case in \
+	        missing) rm $(ECO_BASE_SELFTEST_DIR)/$$case/reports/scan_chains.txt; expect="reports/scan_chains.txt is missing";; \
+	        changed) echo "cell" >> $(ECO_BASE_SELFTEST_DIR)/$$case/6_eco.v; expect="6_eco.v differs from its digest";; \
+	        unlisted) digests=$(ECO_BASE_SELFTEST_DIR)/unlisted.sha256; expect="has no digest of reports/scan_chains.txt";; \
+	    esac; \
+	    if ($(call eco_base_check,$(ECO_BASE_SELFTEST_DIR)/$$case,$$digests)) > $(ECO_BASE_SELFTEST_DIR)/$$case.log 2>&1; then \
+	        echo "selftest FAIL: the $$case base passed"; exit 1; \
+	    fi; \
+	    grep -q "^eco-base-check: FAIL, .*$$expect" $(ECO_BASE_SELFTEST_DIR)/$$case.log || \
+	        { cat $(ECO_BASE_SELFTEST_DIR)/$$case.log; echo "selftest FAIL: the $$case base failed for another reason"; exit 1; }; \
+	    echo "eco-base-check case $$case: $$(grep '^eco-base-check: FAIL' $(ECO_BASE_SELFTEST_DIR)/$$case.log | head -n 1)"; \
 	done
-	@cd $(ECO_LAYOUT_BASE) && sha256sum --check --strict $(ECO_LAYOUT_DIGESTS) || \
-	    { echo "eco-layout: FAIL, the base in $(ECO_LAYOUT_BASE) does not match $(ECO_LAYOUT_DIGESTS)"; exit 1; }
 
 eco-layout: eco-base-check
 	mkdir -p $(ECO_LAYOUT_DIR)/objects $(ECO_LAYOUT_REPORTS)

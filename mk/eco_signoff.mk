@@ -4,15 +4,18 @@ ECO_RELEASE_DIR := $(PROJECT_ROOT)/$(BUILD)/eco/release_bars
 
 .PHONY: eco-signoff eco-release-bars
 
-# The revision starts from the base's signed-off 6_eco, whose digests
-# eco-layout checks; it never runs a stage of the base.
+# The revision starts from the base's signed-off 6_eco, whose files are
+# checked against their digests first; it never runs a stage of the base.
 eco-signoff:
+	@python3 scripts/checkout_stamp.py | sed 's/^/eco-signoff: /'
+	$(MAKE) eco-base-check
 	$(MAKE) eco-patch
 	$(MAKE) eco-layout
 	bash scripts/eco_signoff_all.sh
 
 eco-release-bars:
 	@[ -f $(ECO_LAYOUT_DIR)/6_eco.odb ] || { echo "eco-release-bars: FAIL, $(ECO_LAYOUT_DIR)/6_eco.odb is missing: run make eco-signoff first"; exit 1; }
+	@CHECKOUT_RUN_WROTE=runs/signoff.csv python3 scripts/checkout_stamp.py | sed 's/^/eco-release-bars: /'
 	signoff run signoff/aulla_ftm-eco.toml --release -j $${SIGNOFF_CORES:-8} --out $(ECO_RELEASE_DIR)
 
 

@@ -33,6 +33,7 @@ step early signoff run signoff/aulla_ftm.toml --early build/flow/3_1_gplace.odb 
 step floorplan make check-floorplan
 step floorplan-selftest make check-floorplan-selftest
 step eco-timing-selftest make eco-timing-selftest
+step eco-base-check-selftest make eco-base-check-selftest
 
 # Metal revision of release 1.3.1: the patched copy's function checks, and the
 # selftests of the patch builder and of the mask comparison

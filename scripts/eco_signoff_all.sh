@@ -15,7 +15,8 @@ step() {
     shift
     local start=$SECONDS
     echo "== $name"
-    if "$@" >"$log_dir/$name.log" 2>&1; then
+    python3 scripts/checkout_stamp.py >"$log_dir/$name.log"
+    if "$@" >>"$log_dir/$name.log" 2>&1; then
         passed=$((passed + 1))
         echo "   pass ($((SECONDS - start)) s)"
     else
@@ -28,11 +29,14 @@ step() {
 
 # The sign-off command's verdict on the revision, with the base's 6_eco as the
 # start of its frozen check. SIGNOFF_RECORD=1 writes its figures to
-# runs/signoff.csv.
+# runs/signoff.csv in the checkout, so the logs of the steps after it say that
+# the checkout is clean apart from that file.
 record=()
 [ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
+python3 scripts/checkout_stamp.py | tee "$log_dir/checkout.txt"
 step signoff signoff run signoff/aulla_ftm-eco.toml -j "${SIGNOFF_CORES:-8}" "${record[@]}"
 grep -E "^SIGNOFF " "$log_dir/signoff.log" | tail -n 1
+[ "${SIGNOFF_RECORD:-0}" = 1 ] && export CHECKOUT_RUN_WROTE=runs/signoff.csv
 
 # Own checks on the patched RTL and the revision's database
 eco_rtl=$(python3 -c "import json; print(' '.join(json.load(open('build/eco/source/design.json'))['files']))")

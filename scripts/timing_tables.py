@@ -3,9 +3,10 @@
 
 import argparse
 import re
-import subprocess
 import textwrap
 from pathlib import Path
+
+from checkout_stamp import stamp
 
 ROOT = Path(__file__).resolve().parent.parent
 CLOCKS = ("clk", "hclk")
@@ -119,8 +120,7 @@ def main():
             excerpts += [(mode, corner, check, worst_path(stem.with_suffix(f".{check}.rpt")))
                          for check in ("setup", "hold")]
 
-    commit = subprocess.run(["git", "-C", str(ROOT), "describe", "--always", "--dirty"],
-                            capture_output=True, text=True).stdout.strip() or "unknown"
+    checkout = stamp()
     if len(databases) != 1:
         raise SystemExit(f"the sessions timed {len(databases)} databases: {', '.join(sorted(databases))}")
     estimated = any(parasitics == "placement estimate" for _, _, parasitics, _ in sessions)
@@ -140,7 +140,7 @@ def main():
     if estimated:
         paragraphs.append("The parasitics were estimated from placement, because no extraction was given. These "
                           "figures only serve to develop the report and say nothing of the routed block.")
-    paragraphs.append(f"The tables were made in a checkout at commit ``{commit}``. Slack and TNS are in ps, for "
+    paragraphs.append(f"The tables were made in a checkout at {checkout}. Slack and TNS are in ps, for "
                       "the endpoints that each clock captures, and the failing counts are of endpoints with "
                       "negative slack.")
     lines = [title, "=" * len(title), ""]
