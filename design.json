@@ -36,7 +36,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=r1", "+test=r2", "+test=r3", "+test=r4", "+test=r6",
                  "+test=r7", "+test=reset_offsets", "+test=tags", "+test=counters",
-                 "+test=ahb"]
+                 "+test=ahb", "+test=delay_limit"]
   },
   "spec": "doc/interface.rst",
   "model": "model/ftm_model.py",

@@ -9,9 +9,10 @@ SWEEP_CYCLES = 256
 
 SEQ_MASK = (1 << 24) - 1
 TIME_MASK = (1 << 40) - 1
+DELAY_LIMIT = 1 << 39
 WORD_MASK = (1 << 32) - 1
 
-ID_VALUE = 0x4654_4D01
+ID_VALUE = 0x4654_4D02
 CONTROL_RESET = 0x0000_000F
 CONTROL_MASK = 0x0000_1F0F
 
@@ -161,6 +162,8 @@ class Slice:
             return False
         sequence, departure = split_tag(tag)
         delay = delay_of(arrival, departure)
+        if delay >= DELAY_LIMIT:
+            return False
         state = self.ports[port]
         state.records[flow] = update_record(state.records[flow], sequence, delay)
         group = flow >> 4

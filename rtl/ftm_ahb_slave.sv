@@ -40,7 +40,7 @@ module ftm_ahb_slave (
 );
 
     localparam logic [23:0] ID_PART = 24'h4654_4D;
-    localparam logic [7:0]  ID_REVISION = 8'h01;
+    localparam logic [7:0]  ID_REVISION = 8'h02;
 
     typedef enum logic [1:0] {
         IDLE,

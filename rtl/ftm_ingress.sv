@@ -297,11 +297,13 @@ module ftm_ingress (
         shifted_low = 2'(delay_value >> delay_shift);
     end
 
+    // A delay of 2^39 or more (a departure after the arrival, or a corrupt tag) is not
+    // counted. Only the valid bit is dropped, so the packet makes no update request.
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             encode_valid <= 1'b0;
         end else begin
-            encode_valid <= delay_valid;
+            encode_valid <= delay_valid & ~delay_value[39];
         end
     end
 

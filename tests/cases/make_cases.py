@@ -8,7 +8,7 @@ HERE = Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE.parent.parent / "model"))
 
 from ftm_model import (CONTROL_ADDRESS, BusError, Slice, bucket_address,  # noqa: E402
-                       record_address, sequence_address)
+                       bucket_index, record_address, sequence_address)
 
 # Every line is one 128-bit command, kind in bits 127:124.
 #   1 packet: port 123, flow 122:114, shim present 113, offset 112:107,
@@ -102,8 +102,8 @@ def counters():
     def send(port, flow, sequence, delay, **options):
         beats = options.pop("beats", rng.randrange(2, 6))
         offset = options.pop("offset", rng.randrange(4 * beats))
-        script.packet(port, flow, sequence, delay, offset=offset, beats=beats,
-                      gap=rng.randrange(4), **options)
+        gap = options.pop("gap", rng.randrange(4))
+        script.packet(port, flow, sequence, delay, offset=offset, beats=beats, gap=gap, **options)
 
     # losses and reorders, the 100/103/101 example first
     for sequence in (99, 100, 103, 101, 104, 110, 105):
@@ -116,7 +116,7 @@ def counters():
         script.check_record(port, flow)
 
     # bucket spacing at BUCKET_SHIFT 0, 3 and 31
-    delays = list(range(9)) + [15, 16, 100, 1023, 1024, 114_687, 114_688, 1 << 30, (1 << 40) - 1]
+    delays = list(range(9)) + [15, 16, 100, 1023, 1024, 114_687, 114_688, 1 << 30, (1 << 39) - 1]
     for shift, group in ((0, 1), (3, 2), (31, 3)):
         script.write(CONTROL_ADDRESS, 0xF | shift << 8)
         for index, delay in enumerate(delays):
@@ -172,6 +172,25 @@ def counters():
         script.check_record(port, flow)
         script.check_buckets(port, 3)
         script.check(sequence_address(port, flow))
+
+    # delays at the counting limit, alone and among counted packets of one flow
+    limit = 1 << 39
+    for shift, flow in ((0, 112), (31, 116)):
+        script.write(CONTROL_ADDRESS, 0xF | shift << 8)
+        for port in range(2):
+            for index, delay in enumerate((0, limit - 1, limit, 2 * limit - 1)):
+                send(port, flow + index, 10 + index, delay)
+                script.check_record(port, flow + index)
+                script.check(bucket_address(port, 7, bucket_index(delay, shift)))
+    script.write(CONTROL_ADDRESS, 0xF)
+    mixed = ((100, 40), (105, limit), (90, 2 * limit - 1), (101, limit - 1), (102, limit + 3),
+             (103, 0))
+    for port in range(2):
+        for sequence, delay in mixed:
+            send(port, 120, sequence, delay, beats=2, gap=0)
+        script.check_record(port, 120)
+        for bucket in sorted({bucket_index(delay) for _, delay in mixed}):
+            script.check(bucket_address(port, 7, bucket))
     return script
 
 
