@@ -1,4 +1,4 @@
-# Release 1.3.1 netlist: resynthesis of the patched copy and the functional patch on the base
+# Metal revision netlist: resynthesis of the patched copy and the functional patch on the base
 
 ECO_SYNTH_SOURCE := $(BUILD)/eco/source
 ECO_SYNTH_DIR    := $(PROJECT_ROOT)/$(BUILD)/eco/flow

@@ -1,4 +1,4 @@
-# Release 1.3.1 function: the patched copy and its sign-off
+# Metal revision: the patched copy and its function checks
 
 ECO_SOURCE   := $(BUILD)/eco/source
 ECO_FUNCTION := $(BUILD)/eco/function
@@ -6,8 +6,9 @@ ECO_CFG      := signoff/$(DESIGN)-eco.toml
 ECO_THREADS  ?= 8
 ECO_COPY     := rtl tb tests model doc design.json
 
-# Applied in this order, each patch on the files as the ones before it left them
-ECO_PATCHES  := eco/rtl.patch eco/spec.patch eco/model.patch eco/bench.patch eco/data.patch
+# Applied in this order, each patch on the files as the ones before it left them.
+# The base carries no revision yet, so the list is empty.
+ECO_PATCHES  :=
 
 .PHONY: eco-source eco-function
 
@@ -28,6 +29,8 @@ ECO_NAMES_CHECK := python3 -c 'import json, os, sys, tomllib; \
 # their files as build/eco/source/...; the copy must sit exactly there, and a name
 # outside it would quietly judge the base's file in place of the patched one.
 eco-source:
+	@[ -n "$(strip $(ECO_PATCHES))$(wildcard eco/*.patch)" ] || \
+	  { echo "eco-source: no patches in eco/ and none listed in ECO_PATCHES, so there is no metal revision to build"; exit 1; }
 	@[ "$(ECO_SOURCE)" = build/eco/source ] || \
 	  { echo "eco-source: FAIL, the patches name build/eco/source, not $(ECO_SOURCE)"; exit 1; }
 	@[ "$(sort $(wildcard eco/*.patch))" = "$(sort $(ECO_PATCHES))" ] || \
