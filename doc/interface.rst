@@ -389,3 +389,26 @@ Test
 With ``scan_en`` high every clock gate is open and the chains shift at up to 100 MHz on
 both clocks. ``test_mode`` high bypasses the core reset synchronizer, and the fabric reset
 keeps its synchronized assertion. Both are held low in operation.
+
+Revision history
+----------------
+
+The revision field of ID (bits 7:0) tells software which release it talks to. Releases
+that left the ports and registers as they were keep the revision of the release before.
+
+=======  ===============  ==================================================================
+Release  ID               Change
+=======  ===============  ==================================================================
+1.0      ``0x4654_4D01``  First release.
+1.1      ``0x4654_4D01``  Text brought to the design, which did not change. ``test_mode``
+                          bypasses only the core reset synchronizer, and ID and STATUS give
+                          ERROR for a wrong size or an unaligned address.
+1.2      ``0x4654_4D01``  None.
+1.3      ``0x4654_4D01``  None at the ports or registers. The revision field comes from
+                          tie cells of its own, so that a metal revision can change it.
+1.3.1    ``0x4654_4D02``  A packet whose delay ``d`` is 2^39 or more is not counted (see
+                          Ingress). Release 1.3 counted it like any other, so one packet
+                          with a departure time after its arrival added about 2^40 to its
+                          flow's delay sum and counted in bucket 63. The revision field is
+                          ``0x02``. Release 1.3.1 is a metal revision of release 1.3.
+=======  ===============  ==================================================================
