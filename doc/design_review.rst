@@ -4,10 +4,13 @@ Design review
 The plan was reviewed from the requirements and the plan alone, before design work,
 once for ordinary operation, once at limits, errors and mode changes, and once against
 the budgets. A second reading of the plan later added four cases (S1 to S4), and the two Murphi
-models added two more (M1 and M2). Each row
+models added two more (M1 and M2). The plan for the metal-only revision (release 1.3 with
+its spare cells, release 1.3.1 in metal) was reviewed once against the requirements, the
+project as released in 1.2 and the sign-off command's help, which added E1 to E5. Each row
 gives the failing case as it was worked through, its severity, the fix that the plan
 and the specification now carry, and the bench run or sign-off check that covers it.
-Bench runs are named by their plusargs (``test=NAME``).
+Bench runs are named by their plusargs (``test=NAME``), and the other runs have their
+records in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -150,6 +153,64 @@ Bench runs are named by their plusargs (``test=NAME``).
      - A core reset marks only a response that is still owed, at the edge that
        acknowledges it.
      - ``make model``, ``test=reset_offsets`` (core reset at 40 offsets around a transfer)
+   * - E1
+     - With release 1.3.1's bench, data and model written over ``tb/`` and
+       ``tests/cases/``, the base's own sign-off expects ID ``0x4654_4D02`` and no count
+       at a delay near 2^40. Bench, gatesim, mutants and ``rtl`` then fail on release
+       1.3's RTL, and release 1.3 can no longer be rebuilt and judged.
+     - high
+     - For release 1.3.1 the RTL, specification, model, bench and data changes were
+       patches in ``eco/`` that ``make eco-source`` applied to a copy, judged by the
+       revision's own sign-off configuration, and the base's files stayed. The change has
+       since been folded into the sources for the next base, and the patches have left
+       ``eco/``. The checkout therefore no longer rebuilds release 1.3, which is rebuilt
+       from its own commit ``cb831dc``, and release 1.3.1 from ``f5266fa``. The
+       metal-revision stages stay, with an empty patch list.
+     - ``signoff_15`` (release 1.3, ``SIGNOFF PASS``) and ``signoff_16`` (release 1.3.1,
+       ``SIGNOFF PASS aulla_ftm-eco``), each at its own commit; ``fold_function`` (the
+       folded sources' function checks, ``runs/fold_diff.rst``)
+   * - E2
+     - The natural patch takes ``delay_value[39]`` through one gate into
+       ``encode_valid``, from a gated branch to the ungated tree, where one-gate paths
+       needed hold cells. The base left +0.7 ps of hold at FF (release 1.2), a reroute
+       can move other nets by several picoseconds, and a metal-only change can add no
+       delay cell.
+     - high
+     - The spare mix holds ``HB`` delay cells beside the control logic (104
+       ``HB1xp67`` and 52 ``HB2xp67`` in release 1.3). The revision routes only its
+       changed nets, and a hold miss within 3 ps at FF on a patched path takes the
+       nearest free spare ``HB`` cell. The base states its margin.
+     - ``signoff_15`` (spare table, hold +2.1 ps at FF), ``signoff_16`` (patched paths
+       +10.3 ps hold at FF, 0 other nets moved). No recorded run has needed the ``HB``
+       mend.
+   * - E3
+     - The ECO round read sign-off's extraction whenever one was in the build folder, so
+       a later make that reached the round redid it on another database's extraction.
+       The frozen check would then compare the revision with that rebuilt base and
+       still pass.
+     - high
+     - The base build reads only the flow's own extraction, release 1.3 records the
+       digests of its ``6_eco.odb`` and ``6_eco.gds`` (``eco/base.sha256``), and
+       ``eco-layout`` checks them before it starts and never runs a stage of the base.
+     - ``signoff_15`` (a second ``make signoff`` in the same folder ran no flow stage,
+       digests unchanged), ``signoff_16`` (the base checked against the digests, no base
+       stage run). No run record shows the stop on a mismatch.
+   * - E4
+     - A GDS layer check of the project's own would repeat sign-off's. ``[frozen]``
+       ``base_layers`` and ``drc`` already judge the cells, their places and the fill,
+       and ``[frozen]`` ``layers`` judges named wiring layers.
+     - medium
+     - ``V7``, ``M8``, ``V8`` and ``M9`` are frozen layers in the revision's sign-off
+       configuration. ``make eco-gds-layers`` only lists the GDS layers that differ, the
+       masks that the revision costs, and judges nothing.
+     - ``signoff_16`` (``frozen`` passed; 11 of 43 layers listed, M1 to M6 and V1 to
+       V5), and CI's ``eco-gds-layers-selftest``
+   * - E5
+     - The spare mix named a MUX2, which the kit lacks.
+     - medium
+     - ``AO22``, ``AOI22`` and ``OAI22`` with spare inverters stand in.
+     - ``signoff_15`` (spare table: 52 each of ``AO22x1``, ``AOI22x1`` and
+       ``OAI22x1``, and 104 ``INVx2``, among 952 spares)
 
 
 Budget notes that held
