@@ -74,3 +74,4 @@ signoff_14,eco (stopped),,,,,,,,150,"release run of 799ab27 from an empty build 
 eco_dress_1,eco-layout (stand-in),,,,,,,,90,"metal revision on 799ab27's 6_final taken as 6_eco (digests of that file), 4 router threads: keep-outs alone stopped in round 2 (2 markers between the spare tie net of cluster 30 and its keep-out box); neighbours removed and routed again: 3, 1 and 1 markers in rounds 1 to 3, round 4 stopped for memory; neighbours opened to the router (f5266fa): router check clean in round 2, 0 other nets moved, 15 min"
 signoff_15,eco (sign-off and release bars),0.0128,0.000,0.0021,0,0,20127,3897,188,"release run of cb831dc from an empty build folder, 8 router threads: route 93.3 min, ECO round 49.4 min (one round), sign-off 16.1 min: SIGNOFF PASS (28 passed), release bars pass (29); clk mean arrival 329.2 ps at SS, standard-cell power 21.18 mW, port registers 26.7 ps, clock-pin slew 44.6 ps, 952 spare cells; second make signoff in the same folder ran no flow stage; release 1.3"
 signoff_16,eco-layout (sign-off and release bars),0.0128,0.000,0.0021,0,0,,3897,61,"metal revision of f5266fa on signoff_15's 6_eco: 4 spares, 12 changed nets in two rounds (3 neighbours opened, 0 other nets moved), 11 of 43 GDS layers changed; patched paths +285.0 ps setup SS, +10.3 ps hold FF; SIGNOFF PASS aulla_ftm-eco (29 passed), release bars pass (30); own scan-shift failed for want of the base's scan chain report in the build folder, passed with it; release 1.3.1"
+fold_function,function,,,,,,,,5,"folded sources of 208eaae against release 1.3 with 1.3.1's patches: equal but for paths, the bench fix and the revision history; lock, design, bench (16 of 16), coverage (100% of lines and branches) and mutants (30 of 30, control 20 of 20) pass, SIGNOFF PARTIAL for --only; no drawn mutant on the changed lines, hand mutants of both caught; reset_offsets reaches 12 CONTROL, 11 sequence, 11 record and 6 bucket rounds (12, 0, 6 and 0 with 22 at ID before the fix)"
