@@ -6,7 +6,12 @@ DESIGN       := aulla_ftm
 SIGNOFF_CFG  := signoff/$(DESIGN).toml
 NUM_CORES    ?= 8
 
-export PROJECT_ROOT BUILD DESIGN NUM_CORES
+# Core clock period in ps. Sign-off judges the default, the specification's
+# 1.0 GHz; other values are trials of a faster grade in a build folder of
+# their own.
+CORE_PERIOD  ?= 1000
+
+export PROJECT_ROOT BUILD DESIGN NUM_CORES CORE_PERIOD
 
 .PHONY: all ci signoff
 

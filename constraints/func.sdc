@@ -1,7 +1,16 @@
 # Aulla-FTM functional mode (ps, fF)
 
 # Core clock
-create_clock -name clk -period 1000 [get_ports clk]
+# CORE_PERIOD in the environment sets the period for a trial of a faster
+# grade. Sign-off and every release read the default.
+set core_period 1000
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+}
+if {![string is double -strict $core_period] || $core_period <= 0} {
+    error "CORE_PERIOD must be a period in ps, not '$core_period'"
+}
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
@@ -106,7 +115,7 @@ if {$free_test_pins} {
 # Core reset
 # rst_n is asynchronous at the pin. Its two-stage synchronizer must see an
 # edge within one core period, and there is no hold check to make.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Clock-domain crossings
@@ -114,7 +123,7 @@ set_false_path -hold -from [get_ports rst_n]
 # that a synchronized toggle qualifies (bridge request and response, STATUS).
 # One core period keeps each payload settled before its toggle is seen, and
 # hold has no meaning between unrelated clocks.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

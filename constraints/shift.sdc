@@ -2,6 +2,15 @@
 
 # Core clock
 create_clock -name clk -period 10000 [get_ports clk]
+
+# Functional core period for the bounds below, as in the functional mode
+set core_period 1000
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+}
+if {![string is double -strict $core_period] || $core_period <= 0} {
+    error "CORE_PERIOD must be a period in ps, not '$core_period'"
+}
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
@@ -82,13 +91,13 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 # Core reset
 # rst_n stays asynchronous at the pin. With its synchronizer bypassed it
 # reaches every core register, and one core period still bounds it there.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Clock-domain crossings
 # The clocks stay unrelated in shift, because every chain keeps to one of
 # them. The crossings keep their functional bound and no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

@@ -19,8 +19,9 @@ export TMPDIR := /tmp
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 # Databases, reports and logs sit directly in FLOW_DIR, not in the usual
-# platform and design subfolders.
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# platform and design subfolders. The core period is on the command line so
+# that each stage's record holds it and a new period reruns the stage.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile CORE_PERIOD=$(CORE_PERIOD) \
        DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk WORK_HOME=$(FLOW_DIR) \
        RESULTS_DIR=$(FLOW_DIR) REPORTS_DIR=$(REPORT_DIR) LOG_DIR=$(FLOW_DIR)/logs \
        OBJECTS_DIR=$(FLOW_DIR)/objects DONT_USE_CELLS='$(DONT_USE)'

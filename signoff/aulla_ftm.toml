@@ -13,13 +13,17 @@ odb = "build/flow/$final.odb"
 gds = "build/flow/$final.gds"
 
 # Modes
+# Both read the specification's core period, whatever period a trial build
+# left in the environment.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "1000" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD = "1000" }
 
 # Port budgets beyond the functional limits. Shift keeps the functional
 # budgets, and the scan pins get a north-edge budget in func and most of the

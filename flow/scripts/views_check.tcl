@@ -142,7 +142,11 @@ close $netlist
 read_verilog $work/wrapper.v
 link_design views_check_top
 
-create_clock -name clk -period [dict get {func 1000 shift 10000} $mode] [get_ports clk]
+set core_period 1000
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+}
+create_clock -name clk -period [dict get [list func $core_period shift 10000] $mode] [get_ports clk]
 create_clock -name hclk -period [dict get {func 4000 shift 10000} $mode] [get_ports hclk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
