@@ -96,3 +96,21 @@ spare-table:
 	    $(call openroad_run,spare_table,$(STAGE_THREADS),spares_$(SPARE_SOURCE))
 	[ -s $(SPARE_DIR)/spares_$(SPARE_SOURCE).png ]
 	cat $(SPARE_DIR)/spares_$(SPARE_SOURCE).rst
+
+# Setup endpoints by path class
+# Reads PATHS_SOURCE at SS on placement estimates and counts, for each class
+# of path, the endpoints that fail and those within 10% of the core period,
+# with the worst path of each class. The build folder must have been made at
+# the same CORE_PERIOD, which synthesis recorded.
+PATHS_SOURCE ?= 3_place
+PATHS_OUT    ?= $(REPORT_DIR)/paths_$(PATHS_SOURCE).txt
+
+.PHONY: path-classes
+path-classes:
+	@[ -f $(FLOW_DIR)/$(PATHS_SOURCE).odb ] || { echo "path-classes: FAIL, $(FLOW_DIR)/$(PATHS_SOURCE).odb is missing"; exit 1; }
+	@built=$$(cat $(FLOW_DIR)/clock_period.txt 2>/dev/null); [ "$$built" = "$(CORE_PERIOD)" ] || \
+	    { echo "path-classes: FAIL, $(BUILD) was synthesized at '$$built' ps, not CORE_PERIOD $(CORE_PERIOD)"; exit 1; }
+	env PATHS_DB=$(FLOW_DIR)/$(PATHS_SOURCE).odb PATHS_OUT=$(PATHS_OUT) \
+	    $(call openroad_run,path_classes,$(STAGE_THREADS),paths_$(PATHS_SOURCE)) > $(REPORT_DIR)/paths_$(PATHS_SOURCE).log 2>&1 || \
+	    { tail -n 5 $(REPORT_DIR)/paths_$(PATHS_SOURCE).log; echo "path-classes: FAIL, see $(REPORT_DIR)/paths_$(PATHS_SOURCE).log"; exit 1; }
+	cat $(PATHS_OUT)
