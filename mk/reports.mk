@@ -100,8 +100,9 @@ spare-table:
 # Setup endpoints by path class
 # Reads PATHS_SOURCE at SS on placement estimates and counts, for each class
 # of path, the endpoints that fail and those within 10% of the core period,
-# with the worst path of each class. The build folder must have been made at
-# the same CORE_PERIOD, which synthesis recorded.
+# with the worst path of each class. Clocks are ideal before the tree stage
+# and propagated from it on. The build folder must have been made at the same
+# CORE_PERIOD, which synthesis recorded.
 PATHS_SOURCE ?= 3_place
 PATHS_OUT    ?= $(REPORT_DIR)/paths_$(PATHS_SOURCE).txt
 

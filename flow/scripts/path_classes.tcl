@@ -3,8 +3,19 @@ read_db $::env(PATHS_DB)
 foreach lib $::env(LIB_FILES) {
     read_liberty $lib
 }
+
+# Once the tree is built, clocks propagate and the port budgets count from
+# their mean arrival, as in the tree stage
+set tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
+if {$tree_built} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+if {$tree_built} {
+    set_propagated_clock [all_clocks]
+    set_wire_rc -clock -layer M5
+}
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
@@ -135,7 +146,8 @@ proc count_classes {} {
 proc write_table {out title endpoints} {
     global classes period margin count near failing tns worst
     puts $out $title
-    puts $out [format "period %.1f ps, margin %.1f ps, %d endpoints" $period $margin $endpoints]
+    puts $out [format "period %.1f ps, margin %.1f ps, %d endpoints, %s clocks" $period $margin $endpoints \
+        [expr {$::tree_built ? "propagated" : "ideal"}]]
     puts $out [format "%-16s %9s %9s %10s %8s %8s  %s" class endpoints "wns_ps" "tns_ps" failing "<10%" "worst endpoint"]
     foreach class $classes {
         if {$count($class) == 0} {
