@@ -93,7 +93,7 @@ proc near_path_cells {path_end} {
         set name [get_full_name $inst]
         set cell [get_property $inst ref_name]
         if {[dict exists $near_cells $name] || ![regexp {^(.*)_ASAP7_75t_(R|L)$} $cell -> base vt] ||
-            [regexp {^(SDF|DFF|ICG|TIE)} $base]} {
+            [regexp {^(SDF|DFF|ICG|TIE|HB)} $base] || [string match hold* $name]} {
             continue
         }
         set twin [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
@@ -178,8 +178,9 @@ foreach class $classes {
 # SLVT on the paths within the margin
 # Each LVT or RVT logic cell on the worst path to an endpoint within the margin
 # is swapped in memory for its SLVT twin, which has the same footprint, and the
-# classes are timed again. Flops, clock gates and macros keep their cells, and
-# the database is not written.
+# classes are timed again. Flops, clock gates, macros and hold cells keep
+# their cells, since a faster hold cell would undo its repair at FF, and the
+# database is not written.
 set swaps $near_cells
 set swapped(R) 0
 set swapped(L) 0
