@@ -183,6 +183,16 @@ ready of both ports               to ``hclk``  synchronizer (STATUS.READY)
 In timing the crossings are bounded by ``set_max_delay -ignore_clock_latency`` of one
 core period with ``set_false_path -hold``, never by clock groups.
 
+The core period is a setting of the flow, ``CORE_PERIOD`` in ps, 1000 unless given. It
+reaches both SDCs through the environment and ABC's clock period through
+``flow/config.mk``, and the bounds of one core period on ``rst_n`` and on the crossings
+follow it. The port budgets stay in ns as the specification gives them, and the
+uncertainties, derates, ``hclk`` and the shift clock do not change. Another period is a
+trial of a faster speed grade and gets a build folder of its own (``make place
+BUILD=build_p909 CORE_PERIOD=909``); ``runs/speed_trial.rst`` is the trial of 1.1 and
+1.2 GHz. ``design.json``, the locked limits and sign-off stay at 1.0 GHz, and the sign-off
+configuration sets the period to 1000 in both modes whatever a trial build exported.
+
 Core reset
 ~~~~~~~~~~
 

@@ -74,3 +74,9 @@ signoff_14,eco (stopped),,,,,,,,150,"release run of 799ab27 from an empty build 
 eco_dress_1,eco-layout (stand-in),,,,,,,,90,"metal revision on 799ab27's 6_final taken as 6_eco (digests of that file), 4 router threads: keep-outs alone stopped in round 2 (2 markers between the spare tie net of cluster 30 and its keep-out box); neighbours removed and routed again: 3, 1 and 1 markers in rounds 1 to 3, round 4 stopped for memory; neighbours opened to the router (f5266fa): router check clean in round 2, 0 other nets moved, 15 min"
 signoff_15,eco (sign-off and release bars),0.0128,0.000,0.0021,0,0,20127,3897,188,"release run of cb831dc from an empty build folder, 8 router threads: route 93.3 min, ECO round 49.4 min (one round), sign-off 16.1 min: SIGNOFF PASS (28 passed), release bars pass (29); clk mean arrival 329.2 ps at SS, standard-cell power 21.18 mW, port registers 26.7 ps, clock-pin slew 44.6 ps, 952 spare cells; second make signoff in the same folder ran no flow stage; release 1.3"
 signoff_16,eco-layout (sign-off and release bars),0.0128,0.000,0.0021,0,0,,3897,61,"metal revision of f5266fa on signoff_15's 6_eco: 4 spares, 12 changed nets in two rounds (3 neighbours opened, 0 other nets moved), 11 of 43 GDS layers changed; patched paths +285.0 ps setup SS, +10.3 ps hold FF; SIGNOFF PASS aulla_ftm-eco (29 passed), release bars pass (30); own scan-shift failed for want of the base's scan chain report in the build folder, passed with it; release 1.3.1"
+speed_1,place,0.0525,0.000,,,,19357,,3.1,"speed-grade trial of 8c59351 at CORE_PERIOD 1000 (the default), 3 threads: synthesis to 3_place; netlist and 1_synth.sdc equal byte for byte to those of 04b833d; 0 failing, 92 endpoints within 10%; runs/speed_trial.rst"
+speed_2,place,-0.0253,-0.226,,,,19374,,3.2,"speed-grade trial of 8c59351 at CORE_PERIOD 909, 3 threads, same netlist: 23 failing, all record-loop results behind the modify_hit select fanout; 258 within 10%; runs/speed_trial.rst"
+speed_3,place,-0.0506,-3.067,,,,19420,,3.1,"speed-grade trial of 8c59351 at CORE_PERIOD 833, 3 threads, same netlist: 175 failing (record loop 80, core reset 73, control 17, SRAM read 5), 799 within 10%; runs/speed_trial.rst"
+speed_1_cts,cts,0.0317,0.000,0.0046,,,19969,2767,4.9,"tree stage of speed_1 (flow of 8c59351): 14 cells resized, 300 endpoints within 10%, SLVT 4.6%"
+speed_2_cts,cts,0.0107,0.000,0.0046,,,19993,2928,5.3,"tree stage of speed_2: 88 cells resized (71 to SLVT), 0 failing, 576 within 10%; worst the record loop with 78 ps of clock skew from modify_hit to result"
+speed_3_cts,cts,-0.0648,-3.160,0.0048,,,20061,3014,7.7,"tree stage of speed_3: setup met by repair, then broken by the hold repair's HB4xp67 cells on 213 pass_in paths (257 ps at SS); bucket loop -20.1 ps; 218 failing, 1266 within 10%"

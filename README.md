@@ -162,6 +162,12 @@ Closed:
   `make tree-table`.
 
 Open (none of them is a sign-off item):
+- Faster speed grade of the next base: the trial to the tree stage at 1.0, 1.1 and 1.2 GHz
+  (runs `speed_1` to `speed_3`, `runs/speed_trial.rst`) met 1.1 GHz at +10.7 ps after the
+  tree stage's own repair with no design change and missed 1.2 GHz by 64.8 ps, mostly on
+  the port inputs' hold cells. It recommends 1.1 GHz with a replicated forwarding select in
+  the record and bucket engines and about 1,100 SLVT cells; none of that is made yet, nor
+  the grade's own sign-off configuration.
 - Views of release 1.3.1: written and read back by `make eco-views` in the clone of
   `signoff_16`, with the landing's `mk/eco_signoff.mk` in place of `f5266fa`'s, so not from a
   clean checkout (`runs/signoff_16_views.rst`); `make eco-signoff` now runs it, but no
@@ -221,7 +227,12 @@ model` also needs Debian's `rumur`.
 | `make timing-tables` | Hand-off timing tables of `TIMING_SOURCE` in both modes at SS, TT and FF, from sign-off's extraction |
 | `make ir-map` | IR map and worst-instance tables of `IR_SOURCE` at 1.25 times the workload's power, from sign-off's power table |
 | `make release-bars` | `signoff run --release` on the database that the last `make signoff` judged, into `build/release_bars` |
+| `make path-classes` | Setup endpoints of `PATHS_SOURCE` (default `3_place`; `4_cts` with propagated clocks) by path class at SS on placement estimates: failing, within 10% of the core period, the worst path of each class, and the same after an in-memory SLVT swap, as an estimate |
 | `make tree-table` | Table of the clock tree of `TREE_SOURCE` (default `4_1_cts_tree`, the tree before hold repair): sinks by class, cells by level, added cells and their reasons |
+
+`CORE_PERIOD` (ps, default 1000) sets the core clock of both SDCs and of synthesis for a
+trial of a faster speed grade, in a build folder of its own (`make place
+BUILD=build_p909 CORE_PERIOD=909`). Sign-off always judges 1000.
 
 Tools: besides those above, `make views` and `make timing-tables` need sign-off's own
 extraction of the database, so they run after `signoff`. `make signoff` runs them last.
