@@ -809,7 +809,11 @@ alone, so that it costs metal masks. The base's RTL, bench, data and scripts sta
 are, and ``make`` still rebuilds the base. The new RTL, specification text, model, bench
 and data are patches in ``eco/``, which ``make eco-source`` applies to a copy in
 ``build/eco/source``, and the revision has its own sign-off configuration
-(``signoff/aulla_ftm-eco.toml``) with the same limits.
+(``signoff/aulla_ftm-eco.toml``) with the same limits. Once the next base is planned, the
+revision's change is folded back into the sources and its patches leave ``eco/``. Release
+1.3.1 went that way: its patches stand in its own checkout (commit ``b0e79dc``), and ``eco/``
+on main holds none, so the targets below stop at ``eco-source`` until a new revision brings
+its own.
 
 The revision is made in four steps, each a make target with a build folder of its own:
 
@@ -839,9 +843,11 @@ new value. The base gates that the patch leaves without loads stay in place with
 outputs open. A simulation of the patched base against the resynthesised netlist follows
 as a quick check; sign-off's ``equiv`` is the proof.
 
-The base must be the released database. ``eco-layout`` first checks ``6_eco.odb`` and
-``6_eco.gds`` against the digests recorded in ``eco/base.sha256`` and stops on a
-mismatch, and it never runs a stage of the base. The patch only connects and disconnects
+The base must be the released database. ``eco-signoff`` first checks every file that the
+revision reads from the base against the digests recorded in ``eco/base.sha256``: the
+``.odb``, ``.gds``, ``.v``, ``.def``, ``.spef`` and ``.sdc`` of ``6_eco`` and the scan chain
+report that the scan-shift check reads. It stops with a message that names a missing,
+changed or unlisted file, and it never runs a stage of the base. The patch only connects and disconnects
 pins of the base's own cells: no cell is added, moved, resized or removed, and the fill
 stays. The changed nets lose their wires and are routed alone. The detailed router moves
 neighbouring wires when it routes in the whole database, so the route runs in a scratch

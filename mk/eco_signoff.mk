@@ -1,4 +1,4 @@
-# Release 1.3.1: the metal revision on the signed-off base, and its sign-off
+# Metal revision on the signed-off base, and its sign-off
 
 ECO_RELEASE_DIR := $(PROJECT_ROOT)/$(BUILD)/eco/release_bars
 

@@ -81,3 +81,5 @@ speed_3,place,-0.0506,-3.067,,,,19420,,3.1,"speed-grade trial of 8c59351 at CORE
 speed_1_cts,cts,0.0317,0.000,0.0046,,,19969,2767,4.9,"tree stage of speed_1 (flow of 8c59351): 14 cells resized, 300 endpoints within 10%, SLVT 4.6%"
 speed_2_cts,cts,0.0107,0.000,0.0046,,,19993,2928,5.3,"tree stage of speed_2: 88 cells resized (71 to SLVT), 0 failing, 576 within 10%; worst the record loop with 78 ps of clock skew from modify_hit to result"
 speed_3_cts,cts,-0.0648,-3.160,0.0048,,,20061,3014,7.7,"tree stage of speed_3: setup met by repair, then broken by the hold repair's HB4xp67 cells on 213 pass_in paths (257 ps at SS); bucket loop -20.1 ps; 218 failing, 1266 within 10%"
+signoff_17,eco (sign-off),0.0128,0.000,0.0021,0,0,20127,3897,162,"make signoff of cb831dc from an empty build folder, 8 router threads, without SIGNOFF_RECORD: 6_eco.odb and 6_eco.gds equal signoff_15's digests; place -14.45 ps (TNS -202.8), tree +16.6 ps; route 72.1 min, ECO round 54.6 min (one round, markers as in signoff_15), sign-off 19.3 min: SIGNOFF FAIL on record alone (cell area and wire length against release 1.2's table at cb831dc; every figure equals signoff_15's row); start of release 1.3.1's run"
+place_4,place,0.0525,0.000,,,,19357,,3.1,"make place of 399b5ba (folded sources, flow of main's head) in a clean checkout from an empty build folder, 8 threads: the same slack as speed_1 on 3 threads"

@@ -82,19 +82,26 @@ placement are at most 18 ps over the 320 ps limit. After the tree stage none was
 1.0 and 1.2 GHz, but at 1.1 GHz six pins remained, the worst ``_27176_/A2`` at 387.7 ps
 (68 ps over) on the stage's estimate; the route stage, not run here, repairs slew again.
 
-Release 1.3 has no placement figure on record: ``runs/runs.csv`` and the records of
-``signoff_15`` give its sign-off figures only (+12.8 ps setup at SS, +2.1 ps hold at FF).
-The nearest rows of the same RTL come from the tree stage:
+Release 1.3 had no placement figure on record when these runs were made. Its rebuild from
+an empty build folder (run ``signoff_17``, ``runs/signoff_17.rst``) has since given one,
+and ``make place`` of the folded sources in a clean checkout of ``399b5ba`` at the
+project's default 8 threads (run ``place_4``) read exactly what ``speed_1`` read on 3
+threads:
 
 =============================  ==========  ==========  ======================================
 Run                            Stage       Setup SS    Note
 =============================  ==========  ==========  ======================================
-``speed_1``                    place       +52.5 ps    this trial, 1.0 GHz
-``place_3``                    place       +42 ps      earlier RTL and flow
+``speed_1``                    place       +52.5 ps    this trial, 1.0 GHz, 3 threads
+``place_4``                    place       +52.5 ps    folded sources, 8 threads
+``signoff_17``                 place       -14.5 ps    release 1.3 (TNS -202.8 ps, egress
+                                                       ``out_tdata`` of port 0)
 ``speed_1``                    tree        +31.7 ps    this trial, 1.0 GHz
-``cts_32``                     tree        +16.6 ps    release 1.3's tree plan on ``s10a``
+``signoff_17``                 tree        +16.6 ps    release 1.3
 ``signoff_15``                 sign-off    +12.8 ps    release 1.3
 =============================  ==========  ==========  ======================================
+
+The two placements differ by 67 ps for a change of a few gates, and the tree stage's repair
+narrows that to 15 ps, so a placement figure alone says little about a grade here.
 
 The record and bucket engines are unchanged since release 1.3; the fold touched only the
 ingress path and the AHB slave. In release 1.3 the tree stage (``cts_32``) read within 4 ps

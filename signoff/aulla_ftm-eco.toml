@@ -1,4 +1,4 @@
-# Aulla-FTM release 1.3.1, the metal revision of release 1.3 (the ECO)
+# Aulla-FTM metal revision of the signed-off base (the ECO)
 
 name = "aulla_ftm-eco"
 include = ["signoff/aulla_ftm.limits.toml", "signoff/aulla_ftm.power.toml"]
