@@ -397,11 +397,12 @@ ID's revision field (bits 7:0) comes from eight tie cells, one a bit, named
 (``spare_revision_TIEHIx1_<n>`` and ``spare_revision_TIELOx1_<n>``) stand beside them, so a
 new revision changes only the wiring of these bits. Release 1.3 reads ``0x4654_4D01`` and is
 signed off by run ``signoff_15``; release 1.3.1, its metal revision, reads ``0x4654_4D02``
-and is signed off by run ``signoff_16`` (``eco/change_note.rst``; masks M1 to M6 and V1 to
-V5). The figures of the other sections are still those of release 1.2; release 1.3's are
+and is signed off by run ``signoff_18`` at commit ``b0e79dc`` (first by ``signoff_16``; the
+change is in the interface specification, section Revision history; masks M1 to M6 and V1
+to V5). The figures of the other sections are still those of release 1.2; release 1.3's are
 in ``runs/signoff_15.rst`` and its views' read-back in ``runs/signoff_15_views.rst``; those of
-release 1.3.1 (``make eco-views``, into ``build/eco/views``) in
-``runs/signoff_16_views.rst``.
+release 1.3.1 (``make eco-views``, into ``build/eco/views``, inside ``make eco-signoff``) in
+``runs/signoff_18.rst``.
 
 A metal revision of the block is a new GDS, netlist, SPEF and timing model on the same
 LEF abstract, outline, pins and supply layers. Its own sign-off holds the cells and their

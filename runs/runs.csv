@@ -83,3 +83,4 @@ speed_2_cts,cts,0.0107,0.000,0.0046,,,19993,2928,5.3,"tree stage of speed_2: 88 
 speed_3_cts,cts,-0.0648,-3.160,0.0048,,,20061,3014,7.7,"tree stage of speed_3: setup met by repair, then broken by the hold repair's HB4xp67 cells on 213 pass_in paths (257 ps at SS); bucket loop -20.1 ps; 218 failing, 1266 within 10%"
 signoff_17,eco (sign-off),0.0128,0.000,0.0021,0,0,20127,3897,162,"make signoff of cb831dc from an empty build folder, 8 router threads, without SIGNOFF_RECORD: 6_eco.odb and 6_eco.gds equal signoff_15's digests; place -14.45 ps (TNS -202.8), tree +16.6 ps; route 72.1 min, ECO round 54.6 min (one round, markers as in signoff_15), sign-off 19.3 min: SIGNOFF FAIL on record alone (cell area and wire length against release 1.2's table at cb831dc; every figure equals signoff_15's row); start of release 1.3.1's run"
 place_4,place,0.0525,0.000,,,,19357,,3.1,"make place of 399b5ba (folded sources, flow of main's head) in a clean checkout from an empty build folder, 8 threads: the same slack as speed_1 on 3 threads"
+signoff_18,eco-layout (sign-off and release bars),0.0128,0.000,0.0021,0,0,,3897,72,"release run of b0e79dc in a clean checkout on signoff_17's base files, 4 layout threads: without the scan chain report make eco-signoff stopped at eco-base-check naming it; with it, eco-signoff status 0 in 51.8 min (eco-layout 18.8 min, two rounds, 3 neighbours opened, 0 other nets moved; SIGNOFF PASS aulla_ftm-eco 29 passed; own checks and views with read-back pass), eco-release-bars status 0 in 20.2 min (30 passed); checkout clean throughout; release 1.3.1"

@@ -100,7 +100,8 @@ Run                            Stage       Setup SS    Note
 ``signoff_15``                 sign-off    +12.8 ps    release 1.3
 =============================  ==========  ==========  ======================================
 
-The two placements differ by 67 ps for a change of a few gates, and the tree stage's repair
+The placement of ``place_4`` is pictured in ``runs/place_4.png`` (the place stage's own
+picture). The two placements differ by 67 ps for a change of a few gates, and the tree stage's repair
 narrows that to 15 ps, so a placement figure alone says little about a grade here.
 
 The record and bucket engines are unchanged since release 1.3; the fold touched only the
