@@ -11,15 +11,21 @@ views. What the block does at its ports is specified in the interface specificat
 Outline and pins
 ----------------
 
-Every figure in these notes is of release 1.2 (flow of commit ``0691bd2``), from its
-release run ``signoff_10`` (``runs/signoff_9.rst``), unless it names another run. The
-notes of release 1.1 are in this file as of commit ``21e8c31``.
+The figures in these notes are those of release 1.3.1 (commit ``b0e79dc``), the metal
+revision of release 1.3, from its release run ``signoff_18`` (``runs/signoff_18.rst``).
+The revision changed wires alone, on M1 to M6 and V1 to V5. Where its record gives no
+figure, the notes quote release 1.3 (commit ``cb831dc``), whose database the revision is
+built on, from run ``signoff_15`` (``runs/signoff_15.rst`` and the records named after it).
+A few figures that neither release's records give are release 1.2's, from run
+``signoff_10`` (``runs/signoff_9.rst``), and they say so. The notes of release 1.2 are in
+this file as of commit ``70494f3``, and those of release 1.1 as of commit ``21e8c31``.
 
-The block is a rectangle of 157.788 by 251.370 um (run ``signoff_10``) with its origin at
-the south-west corner. The core is inset by 1.08 um on each side, which leaves the
-155.628 by 249.210 um of the plan. Each signal pin is a rectangle 0.024 um wide and
-0.192 um deep that touches its edge, and neighbouring pins are 0.192 um (four tracks)
-apart.
+The block is a rectangle of 157.788 by 251.370 um (run ``signoff_15``) with its origin at
+the south-west corner. Release 1.3.1's abstract has the same outline in the read-back of
+its first views (``runs/signoff_16_views.rst``). The core is inset by 1.08 um on each
+side, which leaves the 155.628 by 249.210 um of the plan. Each signal pin is a rectangle
+0.024 um wide and 0.192 um deep that touches its edge, and neighbouring pins are
+0.192 um (four tracks) apart.
 
 =======  =====  =====  ==================================================================
 Edge     Layer  Pins   Contents, in slot order
@@ -62,20 +68,26 @@ The uncertainties are for setup and hold. The two clocks are asynchronous, and e
 crossing between them is inside the block behind a synchronizer or a handshake, so the
 chip need not relate them.
 
-Each clock has a tree of its own inside the block. Its insertion delay, the mean arrival
-at the block's registers measured from the clock pin in the functional mode with
-sign-off's extraction (run ``signoff_10``, sign-off's ``clock_arrival`` figures), is:
+Each clock has a tree of its own inside the block. Its insertion delay is the mean arrival
+at the block's registers, measured from the clock pin in the functional mode with
+sign-off's extraction. The ``clk`` row below is release 1.3.1's sign-off (run
+``signoff_18``). That record gives no ``hclk`` figure, so the ``hclk`` row is release
+1.3's (run ``signoff_15``). Release 1.3.1's views name the same ``hclk`` means at SS and
+FF (``runs/signoff_16_views.rst``).
 
-======  ========  ========  ========
-Clock   SS        TT        FF
-======  ========  ========  ========
-clk     339.3 ps  266.6 ps  226.4 ps
-hclk    129.4 ps  96.8 ps   78.8 ps
-======  ========  ========  ========
+======  ========  ========  ========  ===============
+Clock   SS        TT        FF        Run
+======  ========  ========  ========  ===============
+clk     329.2 ps  259.5 ps  220.8 ps  ``signoff_18``
+hclk    127.5 ps  95.2 ps   77.4 ps   ``signoff_15``
+======  ========  ========  ========  ===============
 
-In release 1.2 the tree's buffers and clock gates are SLVT and its leaves LVT; the
-insertion delay of ``clk`` fell from 458.7 ps at SS in release 1.1, and the plan
-(Aulla-FTM plan, section Clock tree) gives the structure.
+The plan (Aulla-FTM plan, section Clock tree) gives the structure of the tree, with SLVT
+clock gates and buffers and LVT leaves. In release 1.3 a ``clk`` register sits behind 9
+to 13 cells of its tree, clock gates included, and an ``hclk`` register behind five
+(``runs/signoff_15_tree.rst``, on sign-off's SS extraction). The insertion delay of
+``clk`` at SS was 339.3 ps in release 1.2 (run ``signoff_10``) and 458.7 ps in release 1.1
+(run ``signoff_8``).
 
 The earliest and the latest register of each clock are in the timing models as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the clock pin, and the
@@ -84,24 +96,26 @@ The earliest and the latest register of each clock are in the timing models as t
 The chip's tree must deliver each clock to the block's pin earlier than to the chip's
 flops that exchange data with the block, by the insertion delay of the table. For
 example, if the switch flops that drive ``sw_eg0_tdata`` see a rising edge of ``clk`` at
-time T at SS, the block's ``clk`` pin must see it at T - 339.3 ps, and at T - 226.4 ps at
-FF: the lead differs by 112.9 ps between the corners, so the chip's tree must give it at
-each corner. In release 1.1 the leads were 458.7 and 266.6 ps. The block's
-registers then tick on average with the chip's flops, which is what the port
-budgets below assume. In an ideal-clock analysis at the chip, OpenSTA takes the tree from
-the clock tree path arcs of the model (the "macro clock tree delay" line of a path
-report). In a propagated analysis it is the chip's tree that must give the pin this
-lead.
+time T at SS, the block's ``clk`` pin must see it at T - 329.2 ps, and at T - 220.8 ps at
+FF. The lead differs by 108.4 ps between the corners, and the chip's tree must give it at
+each corner. The block's registers then tick on average with the chip's flops, which is
+what the port budgets below assume. In an ideal-clock analysis at the chip, OpenSTA takes
+the tree from the clock tree path arcs of the model (the "macro clock tree delay" line of
+a path report). In a propagated analysis it is the chip's tree that must give the pin
+this lead. In release 1.2 (run ``signoff_10``) the leads were 339.3 and 226.4 ps.
 
 Port budgets
 ------------
 
-The registers on the block's port paths (3,667 of ``clk`` and 102 of ``hclk``, found as
-sign-off finds them, from the inputs' fanout and the outputs' fanin) are clocked within
-32.2 ps of their own mean at SS (the furthest, ``u_pass_through.pass_out[266]``, early),
-30.0 ps at TT and 29.6 ps at FF (``u_port0.u_egress.out_tvalid``, late) on ``clk``, and
-within 3.0 ps on ``hclk``. The
-specification allows 50 ps.
+The registers on the block's port paths are found as sign-off finds them, from the
+inputs' fanout and the outputs' fanin. Release 1.3's tree table counts 3,669 of them on
+``clk`` (``runs/signoff_15_tree.rst``). In release 1.3.1 they are clocked within 26.7 ps
+of their own mean at SS (run ``signoff_18``), and the specification allows 50 ps. The
+records of releases 1.3 and 1.3.1 give the spread at SS alone, so the other figures here
+are release 1.2's (run ``signoff_10``). In that release the 3,667 port registers of
+``clk`` were within 32.2 ps at SS (the furthest, ``u_pass_through.pass_out[266]``, early),
+30.0 ps at TT and 29.6 ps at FF (``u_port0.u_egress.out_tvalid``, late), and the 102 of
+``hclk`` within 3.0 ps.
 
 The block was closed with input and output delays that count from one register of each
 clock, the register whose clock arrival is nearest the mean arrival of its clock. The SDC
@@ -139,21 +153,33 @@ output sees 4 fF.
 Timing margins
 --------------
 
-Worst slack inside the block and at its ports under the budgets above, in ps, from
-``make timing-tables`` on sign-off's extraction (``runs/signoff_10_timing.rst``, which also
-gives TNS, failing counts and the worst path of each). No endpoint fails.
+The table gives the worst slack inside the block and at its ports under the budgets
+above, in ps. It is release 1.3's, from ``make timing-tables`` in run ``signoff_15`` on
+sign-off's extraction of ``6_eco`` (``runs/signoff_15_timing.rst``, which also gives TNS,
+failing counts and the worst path of each). No endpoint fails. That record names its
+checkout ``cb831dc-dirty``. The run started in a clean clone of ``cb831dc``, and its
+sign-off record had written the run table (``runs/signoff.csv``) in the clone before the
+tables were made.
 
 =====  =====  ========  ========  ========  ========  ========  ========
 Mode   Clock  Setup SS  Setup TT  Setup FF  Hold SS   Hold TT   Hold FF
 =====  =====  ========  ========  ========  ========  ========  ========
-func   clk    31.0      226.6     297.5     5.1       6.6       0.7
-func   hclk   399.1     544.4     627.8     23.9      13.6      5.9
-shift  clk    188.5     404.0     502.7     5.1       6.6       0.7
-shift  hclk   464.8     588.1     659.0     23.9      13.6      5.9
+func   clk    12.8      181.2     259.8     8.0       6.1       2.1
+func   hclk   280.7     449.0     540.2     26.3      15.1      7.9
+shift  clk    177.2     369.4     470.6     8.0       6.1       2.1
+shift  hclk   306.8     466.4     554.3     26.3      15.1      7.9
 =====  =====  ========  ========  ========  ========  ========  ========
 
+Release 1.3.1 has no tables of its own, because ``make eco-signoff`` does not make them
+(run ``signoff_18``). Its sign-off reads the worst setup at SS as +12.85 ps in the
+functional mode and +177.2 ps in shift, and hold as +8.0, +6.1 and +2.1 ps at SS, TT and
+FF, which are release 1.3's figures. The paths that the revision patched have +285.0 ps
+of setup at SS and +10.3 ps of hold at FF.
+
 The hold margins are those of the block alone. The block was not timed flat inside a
-chip netlist, where its hold may read differently.
+chip netlist, where its hold may read a few picoseconds worse. The +2.1 ps at FF would
+not cover that, so the chip should time the block flat (``runs/signoff_15.rst``, section
+Margins that the base leaves for metal revisions).
 
 Resets
 ------
@@ -211,11 +237,11 @@ Chains   Clock   Flops a chain          Ports
 15       hclk    111                    ``scan_in[15]``, ``scan_out[15]``
 =======  ======  =====================  ========================
 
-In run ``signoff_10`` the chains hold 10,939 flops in all, 111 to 722 a chain, and
-``make scan-shift`` shifted each through in a netlist simulation. The scan flops have only a QN
-output, so each flop inverts the bit that it passes on. The polarity of a chain from
-``scan_in`` to ``scan_out`` therefore follows from its length and from any inverter on
-its stitched nets, and ``make scan-shift`` traces and flushes each chain in a netlist simulation.
+In run ``signoff_18`` the chains hold 10,939 flops in all, 111 to 722 a chain, and
+``make scan-shift`` traced and flushed each of the 16 in a netlist simulation with no
+problem. The scan flops have only a QN output, so each flop inverts the bit that it passes
+on. The polarity of a chain from ``scan_in`` to ``scan_out`` therefore follows from its
+length and from any inverter on its stitched nets.
 
 A test runs as follows:
 
@@ -249,30 +275,35 @@ and the drops of the levels add. The block's drop is measured from the bump pads
 the analysis feeds each rail over the pad's whole area. Two loads are analysed, and each
 figure is an estimate:
 
-- The specification's load, which is the hand-off figure: the standard cells at the
-  workload's power from sign-off, each SRAM at the specification's fixed figure alone
-  (table below). The workload's peak is then 49.2 mW.
-- Sign-off's load: the same cells, and each SRAM at the placeholder power of the kit's
-  Liberty model (2.69 mW internal and 0.13 mW leakage for either size, 33.9 mW in all)
-  plus the fixed figure, as sign-off adds ``[power] macro_mw``. The peak is then 83.2 mW,
-  about 69% above the specification's.
+- The specification's load, which is the hand-off figure. The standard cells draw the
+  workload's power from sign-off, and each SRAM draws the specification's fixed figure
+  alone (table below). The workload's peak is then 49.98 mW in release 1.3.1 (run
+  ``signoff_18``).
+- Sign-off's load. The cells are the same, and each SRAM draws the placeholder power of
+  the kit's Liberty model (2.69 mW internal and 0.13 mW leakage for either size) plus the
+  fixed figure, as sign-off adds ``[power] macro_mw``. The peak is then 83.89 mW (run
+  ``signoff_18``), about 68% above the specification's.
+
+The maps of ``make ir-map`` are release 1.3's (run ``signoff_15``), because the revision's
+sign-off does not make them. The last row is release 1.3.1's own sign-off.
 
 =====================  ===========  ==========  ==========  ============================
 Load                   1.25 x peak  VDD         VSS         Source
 =====================  ===========  ==========  ==========  ============================
-specification's        61.6 mW      2.04%       1.77%       ``make ir-map``,
-                                    (14.29 mV)  (12.37 mV)  ``runs/signoff_10_ir.rst``
-sign-off's             103.9 mW     2.17%       2.04%       ``make ir-map``, ``runs/
-                                    (15.22 mV)  (14.25 mV)  signoff_10_ir_signoff_load.rst``
-sign-off's, at peak    83.2 mW      1.74%       1.63%       sign-off's ``ir`` check
-                                    (12.2 mV)   (11.4 mV)   (limit 2.4% at peak)
+specification's        62.5 mW      1.90%       1.93%       ``make ir-map``,
+                                    (13.31 mV)  (13.51 mV)  ``runs/signoff_15_ir.rst``
+sign-off's             104.9 mW     2.03%       2.20%       ``make ir-map``, ``runs/
+                                    (14.24 mV)  (15.40 mV)  signoff_15_ir_signoff_load.rst``
+sign-off's, at peak    83.89 mW     1.63%       1.76%       sign-off's ``ir`` check in
+                                    (11.4 mV)   (12.3 mV)   ``signoff_18`` (limit 2.4% at
+                                                            peak)
 =====================  ===========  ==========  ==========  ============================
 
 At the specification's load the chip's package, bumps and grid above the pads may
-therefore add at most 0.96% on ``VDD`` and 1.23% on ``VSS``. The worst drop lies at the
-south edge near x = 119 um, under the ``pass_in`` input buffers and the placement buffers
-of the first pass-through stage, which switch every cycle in the workload; the SRAMs add
-little there, so the two loads differ by less than 0.3% of the supply.
+therefore add at most 1.10% on ``VDD`` and 1.07% on ``VSS``. The worst drop lies at the
+south edge near x = 119 um, under the ``pass_in`` input buffers and the buffers of the
+first pass-through stage, which switch every cycle in the workload. The SRAMs add little
+there, so the two loads differ by less than 0.3% of the supply.
 
 The SRAM macros of the kit have no power model of their own. The specification gives
 each a fixed power, active in each cycle:
@@ -286,17 +317,17 @@ All SRAMs              12                     28.8 mW
 =====================  =========  ==========  ========
 
 Power of the workload (``test=workload``, functional mode, TT, from sign-off's
-``power`` check) by group and by load:
+``power`` check in run ``signoff_18``) by group and by load:
 
 ==========================  ===============  =====================
 Group                       Sign-off's load  Specification's load
 ==========================  ===============  =====================
-Clock network               4.0 mW           4.0 mW
-Sequential cells            7.5 mW           7.5 mW
-Combinational cells         9.0 mW           9.0 mW
-Standard cells in all       20.4 mW          20.4 mW
-SRAMs                       62.7 mW          28.8 mW
-Block                       83.2 mW          49.2 mW
+Clock network               4.39 mW          4.39 mW
+Sequential cells            7.53 mW          7.53 mW
+Combinational cells         9.26 mW          9.26 mW
+Standard cells in all       21.18 mW         21.18 mW
+SRAMs                       62.71 mW         28.80 mW
+Block                       83.89 mW         49.98 mW
 ==========================  ===============  =====================
 
 Views
@@ -306,8 +337,12 @@ Views
 ECO round's (``6_eco``) when it has left one and otherwise ``6_final``. It needs
 sign-off's extraction of that same database, so sign-off must have judged it first. It
 stops when the extraction is missing, older than the database or of another database, and
-when a SPEF leaves a loaded driver of the database without parasitics. The release views
-come from ``6_eco`` of run ``signoff_10``.
+when a SPEF leaves a loaded driver of the database without parasitics. Release 1.3's
+views come from ``6_eco`` of run ``signoff_15``. For a metal revision ``make eco-views``
+does the same from the revision's ``6_eco`` into ``build/eco/views``, as part of ``make
+eco-signoff``. Release 1.3.1's views are those of run ``signoff_18``. They were first made
+in the clone of run ``signoff_16`` (``runs/signoff_16_views.rst``), which was not a clean
+checkout.
 
 ==================================  ====================================================
 File                                Contents
@@ -378,31 +413,39 @@ bus (``pass_in`` and ``pass_out`` for the functional models, ``scan_in`` and ``s
 for the shift models). It compares the pins of the abstract and the model and times the
 setup and hold of both paths with an ideal clock. ``make views-check-selftest`` shows
 that it fails on a truncated abstract, a truncated model and a missing model. The check
-of the release views is recorded in ``runs/signoff_10_views.rst``.
+of release 1.3's views is recorded in ``runs/signoff_15_views.rst`` and that of release
+1.3.1's first views in ``runs/signoff_16_views.rst``. Both found the abstract at 157.788
+by 251.370 um with 3,792 signal pins (1,344 on M5 and 2,448 on M4), and the same pins in
+every model. Their slacks agree to within 0.1 ps. In run ``signoff_18`` the check passed
+for each of the four models, and its record quotes no slacks.
 
 Spare cells and revisions
 -------------------------
 
-The block carries 952 spare cells: 52 clusters of 18 cells and 16 spare ties of the revision
-group (release 1.3, run ``signoff_15``), so that a change
-after the base masks are made can be built in metal (plan section Spare cells). Each
+The block carries 952 spare cells, in 52 clusters of 18 cells and 16 spare ties of the
+revision group (release 1.3, ``runs/signoff_15_spares.rst``). They let a change after the
+base masks are made be built in metal (Aulla-FTM plan, section Spare cells). Each
 cluster holds inverters, buffers, ``NAND2``, ``NOR2``, ``AND2``, ``OR2``, ``XOR2``,
 ``XNOR2``, ``AO22``, ``AOI22``, ``OAI22``, ``HB`` delay cells and tie cells, all LVT, with
 every input on the cluster's tie-low cell and every output open. The spares are named
 ``spare_<cluster>_<cell>_<n>`` and are dont-touch in the database, so a chip-level repair
-leaves them as they are. They draw leakage only. The block has no spare flip-flops.
+leaves them as they are. The spares that are not in use draw leakage only. The block has
+no spare flip-flops.
 
 ID's revision field (bits 7:0) comes from eight tie cells, one a bit, named
 ``u_ahb_slave.gen_revision[i].u_tie.gen_tie.u_cell``. Eight spare ties of each value
 (``spare_revision_TIEHIx1_<n>`` and ``spare_revision_TIELOx1_<n>``) stand beside them, so a
-new revision changes only the wiring of these bits. Release 1.3 reads ``0x4654_4D01`` and is
-signed off by run ``signoff_15``; release 1.3.1, its metal revision, reads ``0x4654_4D02``
-and is signed off by run ``signoff_18`` at commit ``b0e79dc`` (first by ``signoff_16``; the
-change is in the interface specification, section Revision history; masks M1 to M6 and V1
-to V5). The figures of the other sections are still those of release 1.2; release 1.3's are
-in ``runs/signoff_15.rst`` and its views' read-back in ``runs/signoff_15_views.rst``; those of
-release 1.3.1 (``make eco-views``, into ``build/eco/views``, inside ``make eco-signoff``) in
-``runs/signoff_18.rst``.
+new revision changes only the wiring of these bits. Release 1.3 reads ``0x4654_4D01`` and
+was signed off by run ``signoff_15``. Release 1.3.1, its metal revision, reads
+``0x4654_4D02``. It was signed off by run ``signoff_18`` at commit ``b0e79dc``, and first by
+run ``signoff_16``. The interface specification gives the change (Aulla-FTM interface,
+section Revision history).
+
+Release 1.3.1 uses four spares (run ``signoff_18``). ``spare_revision_TIELOx1_6`` and
+``spare_revision_TIEHIx1_7`` drive bits 0 and 1 of ID, and ``spare_30_AND2x2_0`` and
+``spare_23_AND2x2_0`` feed ``encode_valid`` in the ingress of ports 0 and 1. The
+revision's masks are M1 to M6 and V1 to V5, the 11 of 43 GDS layers that ``make
+eco-gds-layers`` finds changed.
 
 A metal revision of the block is a new GDS, netlist, SPEF and timing model on the same
 LEF abstract, outline, pins and supply layers. Its own sign-off holds the cells and their
@@ -450,8 +493,12 @@ y = 8.448 um.
 Estimates and what was not checked
 ----------------------------------
 
-- Every power and IR figure rests on the fixed SRAM power of the specification; the
+- Every power and IR figure rests on the fixed SRAM power of the specification. The
   figures at sign-off's load also carry the kit model's placeholder power (see Power).
+- Release 1.3.1 has no hand-off timing tables or IR maps of its own (run ``signoff_18``).
+  Those in these notes are release 1.3's, on the database that the revision rewired.
+- The spread of the port registers at TT, at FF and on ``hclk``, and the count of those
+  on ``hclk``, are release 1.2's (run ``signoff_10``). No later record gives them.
 - Every timing path through an SRAM rests on its typical view, derated by 10%.
 - The models carry no on-chip variation derate (see Views).
 - ``make views-check`` times one path into the block and one out of it with each model.
