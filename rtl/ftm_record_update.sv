@@ -73,7 +73,7 @@ module ftm_record_update (
     logic        modify_update;
     logic        modify_register;
     logic        modify_writes;
-    logic        modify_hit;
+    logic [7:0]  modify_hit_copy;
     logic        modify_bank;
     logic [7:0]  modify_addr;
     logic        operand_clk;
@@ -202,12 +202,10 @@ module ftm_record_update (
             modify_update   <= 1'b0;
             modify_register <= 1'b0;
             modify_writes   <= 1'b0;
-            modify_hit      <= 1'b0;
         end else if (read_slot) begin
             modify_update   <= read_update;
             modify_register <= read_register;
             modify_writes   <= read_writes;
-            modify_hit      <= read_hit;
         end
     end
 
@@ -237,8 +235,21 @@ module ftm_record_update (
         operand_delay <= capture_delay;
     end
 
-    // Forwarding select
-    assign word = modify_hit ? result : read_data;
+    // Forwarding select, one copy of the hit flag per 16 bits of the word
+    // The copies share clock, enable and reset, so synthesis would merge them into one
+    // flop. The keep attribute on each process holds all eight apart.
+    for (genvar copy = 0; copy < 8; copy++) begin : g_select
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (!reset_n) begin
+                modify_hit_copy[copy] <= 1'b0;
+            end else if (read_slot) begin
+                modify_hit_copy[copy] <= read_hit;
+            end
+        end
+
+        assign word[16*copy +: 16] = modify_hit_copy[copy] ? result[16*copy +: 16] : read_data[16*copy +: 16];
+    end
 
     assign expected  = word[23:0];
     assign valid     = word[24];
