@@ -27,6 +27,8 @@ step() {
 
 # Signed-off checks are run by signoff alone
 step model make bench-model
+step rtl-equiv make rtl-equiv
+step rtl-equiv-selftest make rtl-equiv-selftest
 step function signoff run signoff/aulla_ftm.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 step flow make ci-flow NUM_CORES=8
 step early signoff run signoff/aulla_ftm.toml --early build/flow/3_1_gplace.odb --out build/ci/early
