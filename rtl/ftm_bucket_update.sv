@@ -78,6 +78,7 @@ module ftm_bucket_update (
 
     // Counter arithmetic
     logic [127:0] word;
+    logic [127:0] lane_next;
     logic [127:0] updated_word;
     logic [127:0] register_word;
 
@@ -237,11 +238,18 @@ module ftm_bucket_update (
     end
 
     // Every lane has its own incrementer, so the lane select stays off the carry chain
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+        ftm_increment #(.WIDTH(32)) u_increment (
+            .value(word[32*lane +: 32]),
+            .sum(lane_next[32*lane +: 32])
+        );
+    end
+
     always_comb begin
         for (int lane = 0; lane < 4; lane++) begin
             updated_word[32*lane +: 32] = word[32*lane +: 32];
             if (operand_lane == 2'(lane)) begin
-                updated_word[32*lane +: 32] = word[32*lane +: 32] + 32'd1;
+                updated_word[32*lane +: 32] = lane_next[32*lane +: 32];
             end
         end
     end

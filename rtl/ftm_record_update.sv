@@ -87,6 +87,8 @@ module ftm_record_update (
     logic [14:0]  reorders;
     logic [15:0]  losses;
     logic [23:0]  packets;
+    logic [14:0]  reorders_next;
+    logic [23:0]  packets_next;
     logic [47:0]  delay_sum;
     logic         behind;
     logic         late;
@@ -265,12 +267,22 @@ module ftm_record_update (
     assign loss_sum = losses + operand_seq[15:0] - expected[15:0];
     assign next_seq = operand_seq + 24'd1;
 
+    ftm_increment #(.WIDTH(15)) u_reorders_increment (
+        .value(reorders),
+        .sum(reorders_next)
+    );
+
+    ftm_increment #(.WIDTH(24)) u_packets_increment (
+        .value(packets),
+        .sum(packets_next)
+    );
+
     // Updated record
     assign updated_word[23:0]   = late ? expected : next_seq;
     assign updated_word[24]     = 1'b1;
-    assign updated_word[39:25]  = late ? reorders + 15'd1 : reorders;
+    assign updated_word[39:25]  = late ? reorders_next : reorders;
     assign updated_word[55:40]  = (valid & ~behind) ? loss_sum : losses;
-    assign updated_word[79:56]  = packets + 24'd1;
+    assign updated_word[79:56]  = packets_next;
     assign updated_word[127:80] = delay_sum + {8'd0, operand_delay};
 
     // Register access, merged into one lane for a write

@@ -69,6 +69,7 @@ module ftm_seq_update (
 
     // Result
     logic [23:0] word;
+    logic [23:0] word_next;
     logic        result_clk;
     logic        result_load;
     logic [23:0] result_next;
@@ -158,7 +159,12 @@ module ftm_seq_update (
     assign seq_rsp_value = word;
 
     // Result register, zero during the clear sweep
-    assign result_next = ({24{read_update}} & (word + 24'd1))
+    ftm_increment #(.WIDTH(24)) u_increment (
+        .value(word),
+        .sum(word_next)
+    );
+
+    assign result_next = ({24{read_update}} & word_next)
                        | ({24{read_register & read_writes}} & reg_wdata)
                        | ({24{read_register & ~read_writes}} & word);
     assign result_load = (read_slot & (read_update | read_register)) | clearing;
