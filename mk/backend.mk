@@ -37,7 +37,8 @@ TREE_ENV = TREE_ROOT_BUFFER=$(TREE_ROOT_BUFFER) TREE_GATES=$(TREE_GATES) TREE_GA
 
 cts: place
 	$(STAGE) --name cts --inputs $(FLOW_DIR)/3_place.odb flow/config.mk $(MODE_SDCS) \
-	        flow/scripts/cts.py flow/scripts/cts.tcl flow/scripts/tree_plan.tcl flow/scripts/clock_balance.tcl \
+	        flow/scripts/cts.py flow/scripts/cts.tcl flow/scripts/tree_plan.tcl flow/scripts/select_clock.tcl \
+	        flow/scripts/clock_balance.tcl \
 	        flow/scripts/port_clock.tcl flow/scripts/scan_order.tcl flow/scripts/corners.tcl mk/backend.mk \
 	    --outputs $(FLOW_DIR)/4_cts.odb -- \
 	    env $(SDC_ENV) $(TREE_ENV) $(ORFS) NUM_CORES=$(STAGE_THREADS) RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/cts.py \

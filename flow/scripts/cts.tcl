@@ -160,6 +160,9 @@ switch [tree_setting TREE_LEAVES none] {
     default {error "tree plan: TREE_LEAVES is none or sized"}
 }
 
+# Forwarding selects on the leaf of the result's gate
+source $::env(PROJECT_ROOT)/flow/scripts/select_clock.tcl
+
 # Gated branches to the ungated registers' mean arrival
 source $::env(PROJECT_ROOT)/flow/scripts/clock_balance.tcl
 

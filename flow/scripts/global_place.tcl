@@ -98,6 +98,9 @@ foreach inst $pass_flops {
     $inst setPlacementStatus PLACED
 }
 
+# Core reset at the centre of its loads, before the chains are stitched
+source $::env(PROJECT_ROOT)/flow/scripts/reset_plan.tcl
+
 
 # Clock domain of each scan flop
 source $::env(PROJECT_ROOT)/flow/scripts/clock_port.tcl
