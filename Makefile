@@ -6,10 +6,11 @@ DESIGN       := aulla_ftm
 SIGNOFF_CFG  := signoff/$(DESIGN).toml
 NUM_CORES    ?= 8
 
-# Core clock period in ps. Sign-off judges the default, the specification's
-# 1.0 GHz; other values are trials of a faster grade in a build folder of
-# their own.
-CORE_PERIOD  ?= 1000
+# Core clock period in ps
+# The flow builds the 1.1 GHz grade at 909 ps. Sign-off judges that one
+# database twice: at the specification's 1000 ps (aulla_ftm) and at 909 ps
+# (aulla_ftm-1g1), each configuration pinning its own period in both modes.
+CORE_PERIOD  ?= 909
 
 export PROJECT_ROOT BUILD DESIGN NUM_CORES CORE_PERIOD
 
