@@ -68,15 +68,17 @@ foreach inst [$block getInsts] {
 # The routed tree can part from the estimate that the tree's balance step
 # judged: in run signoff_6 the clk side of the bridge's write-data crossing
 # stood +28.5 ps from the port registers' mean there and +51.7 ps in
-# sign-off (limit 50). Port registers beyond port_window of their mean at SS
-# on the extraction move one buffer earlier or get a buffer of their own
-# (port_clock.tcl) ahead of the repairs, so that hold repair sees the new
-# clock, and their clock nets are routed again with every net that the round
-# changes. The flow's arrivals read the same extraction up to 12 ps further
-# from the mean than sign-off's (+63.7 against +51.7 ps on that register),
-# so 40 ps stays clear of the limit.
+# sign-off (limit 50 at 1000 ps). Port registers beyond port_window of their
+# mean at SS on the extraction move one buffer earlier or get a buffer of
+# their own (port_clock.tcl) ahead of the repairs, so that hold repair sees
+# the new clock, and their clock nets are routed again with every net that
+# the round changes. At 909 ps sign-off allows 5% of the period, and the
+# release bar is 45 ps in both configurations. The window is 35 ps, 10 ps
+# inside the bar, because the flow's reading and the round's own route have
+# moved the set both ways: +63.7 ps here against +51.7 ps in sign-off on that
+# register, and +31.4 ps here against +36.6 ps after the round in signoff_7.
 source $::env(PROJECT_ROOT)/flow/scripts/port_clock.tcl
-set port_window 40.0
+set port_window 35.0
 set port_file $::env(REPORTS_DIR)/6_eco_port_clock.txt
 close [open $port_file w]
 set port_pins [port_clock_pins clk]
