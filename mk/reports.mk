@@ -3,15 +3,20 @@
 .PHONY: ir-map timing-tables
 
 # IR map
-# The drop is judged at 1.25 times the workload's power from sign-off's own
-# table, at two loads. The hand-off map takes the specification's load: each
-# SRAM at its fixed figure alone. The second takes sign-off's load: the kit
-# model's placeholder power plus the fixed figure. IR_POWER_TABLE=none spreads
-# a fixed cell power by area instead, for a database that sign-off has not
-# judged yet.
+# The drop is judged at 1.25 times the workload's power at the grade's clock,
+# from the power table of the grade's sign-off run, at two loads. The
+# hand-off map takes the specification's load: each SRAM at its fixed figure
+# alone, scaled by the clock ratio (1.1 GHz over 1.0 GHz, which gives 3.3 and
+# 1.32 mW, an estimate). The second takes sign-off's load: the kit model's
+# placeholder power plus the locked figures unscaled, as sign-off's own ir
+# check adds them. IR_POWER_TABLE=none spreads a fixed cell power by area
+# instead, for a database that sign-off has not judged yet.
 IR_SOURCE      ?= 6_final
-IR_POWER_TABLE ?= $(SIGNOFF_DIR)/power/instances.tsv
+IR_SIGNOFF_DIR ?= $(PROJECT_ROOT)/$(BUILD)/signoff/aulla_ftm-1g1
+IR_POWER_TABLE ?= $(IR_SIGNOFF_DIR)/power/instances.tsv
+IR_CLOCK_GHZ   ?= 1.1
 IR_DIR         ?= $(PROJECT_ROOT)/$(BUILD)/ir
+IR_THREADS     ?= $(STAGE_THREADS)
 
 ir-map:
 	@[ -f $(FLOW_DIR)/$(IR_SOURCE).odb ] || { echo "ir-map: FAIL, $(FLOW_DIR)/$(IR_SOURCE).odb is missing"; exit 1; }
@@ -22,19 +27,38 @@ ir-map:
 	else \
 	    echo "ir-map: FAIL, $(IR_POWER_TABLE) is missing; run signoff on $(IR_SOURCE) first"; exit 1; \
 	fi; \
-	python3 scripts/ir_map.py $(FLOW_DIR)/$(IR_SOURCE).odb $$power --scale 1.25 --load spec --out $(IR_DIR) \
-	    --table $(IR_DIR)/ir_$(IR_SOURCE).rst
+	python3 scripts/ir_map.py $(FLOW_DIR)/$(IR_SOURCE).odb $$power --scale 1.25 --load spec \
+	    --clock-ghz $(IR_CLOCK_GHZ) --threads $(IR_THREADS) --out $(IR_DIR) --table $(IR_DIR)/ir_$(IR_SOURCE).rst
 	@[ "$(IR_POWER_TABLE)" = none ] || \
 	python3 scripts/ir_map.py $(FLOW_DIR)/$(IR_SOURCE).odb --power-table $(IR_POWER_TABLE) --scale 1.25 \
-	    --load signoff --out $(IR_DIR)/signoff_load --table $(IR_DIR)/ir_$(IR_SOURCE)_signoff_load.rst
+	    --load signoff --clock-ghz $(IR_CLOCK_GHZ) --threads $(IR_THREADS) --out $(IR_DIR)/signoff_load \
+	    --table $(IR_DIR)/ir_$(IR_SOURCE)_signoff_load.rst
+
+# Power of the workload
+# Standard-cell and clock power of the database at 1.1 and 1.0 GHz, from the
+# power figures of the two sign-off runs, with sign-off's ir figures beside
+# them. Standard-cell power at 1.0 GHz may rise at most 3% over release 1.3's
+# 21.18 mW.
+POWER_SOURCE  ?= 6_final
+POWER_CONFIGS ?= aulla_ftm-1g1 aulla_ftm
+POWER_OUT     ?= $(PROJECT_ROOT)/$(BUILD)/power/power_$(POWER_SOURCE).rst
+
+.PHONY: power-table
+power-table:
+	python3 scripts/power_table.py --source $(POWER_SOURCE) \
+	    $(addprefix $(PROJECT_ROOT)/$(BUILD)/signoff/,$(POWER_CONFIGS)) \
+	    --base-mw 21.18 --base-period-ns 1.0 --rise-pct 3 --out $(POWER_OUT)
 
 # Timing tables
 # One session for each mode and corner, as sign-off times them. With several
 # corners loaded, a generated or forwarded clock would mix their latencies.
-# Each corner takes sign-off's extraction of that corner. TIMING_SPEF names
-# one file for every corner instead, or 'estimate' for placement parasitics.
+# The func SDC takes the core period from CORE_PERIOD, so the tables of each
+# period have a folder of their own, and the sign-off run that judged the
+# database at that period gives each corner's extraction (SIGNOFF_DIR).
+# TIMING_SPEF names one file for every corner instead, or 'estimate' for
+# placement parasitics.
 TIMING_SOURCE      ?= 6_final
-TIMING_DIR         ?= $(PROJECT_ROOT)/$(BUILD)/timing/$(TIMING_SOURCE)
+TIMING_DIR         ?= $(PROJECT_ROOT)/$(BUILD)/timing/$(TIMING_SOURCE)_$(CORE_PERIOD)
 TIMING_MODES       ?= func shift
 TIMING_CORNERS     ?= SS TT FF
 TIMING_CONSTRAINTS ?= $(PROJECT_ROOT)/constraints
@@ -51,15 +75,15 @@ timing-tables:
 	        env TIMING_DB=$(FLOW_DIR)/$(TIMING_SOURCE).odb TIMING_MODE=$$mode TIMING_CORNER=$$corner \
 	            TIMING_SPEF=$(call timing_spef,$$corner) TIMING_SDC=$(TIMING_CONSTRAINTS)/$$mode.sdc \
 	            TIMING_OUT=$(TIMING_DIR) \
-	            $(call openroad_run,timing_tables,$(STAGE_THREADS),timing_$(TIMING_SOURCE)_$${mode}_$${corner}) \
+	            $(call openroad_run,timing_tables,$(STAGE_THREADS),timing_$(TIMING_SOURCE)_$(CORE_PERIOD)_$${mode}_$${corner}) \
 	            > $(TIMING_DIR)/$${mode}_$${corner}.log 2>&1 || \
 	            { tail -n 5 $(TIMING_DIR)/$${mode}_$${corner}.log; \
 	              echo "timing-tables: FAIL, $$mode at $$corner, see $(TIMING_DIR)/$${mode}_$${corner}.log"; exit 1; }; \
 	        grep '^CLOCK' $(TIMING_DIR)/$${mode}_$${corner}.summary | sed "s/^/$$mode $$corner /"; \
 	    done; \
 	done
-	python3 scripts/timing_tables.py $(TIMING_DIR) --source $(TIMING_SOURCE) --modes $(TIMING_MODES) \
-	    --corners $(TIMING_CORNERS) --out $(TIMING_DIR)/timing_$(TIMING_SOURCE).rst
+	python3 scripts/timing_tables.py $(TIMING_DIR) --source $(TIMING_SOURCE) --period $(CORE_PERIOD) \
+	    --modes $(TIMING_MODES) --corners $(TIMING_CORNERS) --out $(TIMING_DIR)/timing_$(TIMING_SOURCE)_$(CORE_PERIOD).rst
 
 # Clock tree table
 # Sinks by class with the cells from the clock pin and their arrival at SS,

@@ -28,6 +28,12 @@ step() {
 # Signed-off checks are run by signoff alone
 step model make bench-model
 step function signoff run signoff/aulla_ftm.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+
+# The 1.1 GHz grade's configuration: its design file in step with design.json,
+# and the bench at 909 ps
+step design-grade make design-grade-check
+step function-1g1 signoff run signoff/aulla_ftm-1g1.toml --only lock,design,bench --out build/ci/function-1g1
+
 step flow make ci-flow NUM_CORES=8
 step early signoff run signoff/aulla_ftm.toml --early build/flow/3_1_gplace.odb --out build/ci/early
 step floorplan make check-floorplan
@@ -39,7 +45,7 @@ step eco-base-check-selftest make eco-base-check-selftest
 step eco-patch-selftest make eco-patch-selftest
 step eco-gds-layers-selftest make eco-gds-layers-selftest
 
-for name in function early; do
+for name in function function-1g1 early; do
     if [ -f build/ci/$name.log ]; then
         grep -E "^SIGNOFF " build/ci/$name.log | tail -n 1 | sed "s/^/$name: /"
     fi

@@ -12,9 +12,12 @@ import tomllib
 import zlib
 from pathlib import Path
 
+from checkout_stamp import stamp
+
 ROOT = Path(__file__).resolve().parent.parent
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
 SUPPLY_V = 0.7
+SPEC_CLOCK_GHZ = 1.0
 
 # PSM reads ohms a square and ohms a cut. The kit gives them as set_layer_rc lines in kohm a um
 # of minimum-width wire, so each is scaled by its layer's width here, as sign-off does.
@@ -114,18 +117,24 @@ def read_power_table(path):
 def worst_table(args, odb, masters, macro_mw, total_mw, limit, worst_by_net):
     """The worst instances of each rail as a reStructuredText table, marked as an estimate."""
     if args.power_table:
-        source = f"the workload's power of each cell from sign-off ({args.power_table.name})"
+        source = (f"the workload's power of each cell from sign-off "
+                  f"({args.power_table.parent.parent.name}/{args.power_table.parent.name}/{args.power_table.name})")
     else:
         source = f"{args.cell_mw:g} mW of cell power spread over the cells by area, since no workload power was given"
-    macros = " and ".join(f"{milliwatts:.1f} mW for each {master}" for master, milliwatts in macro_mw.items())
+    macros = " and ".join(f"{milliwatts:.3g} mW for each {master}" for master, milliwatts in macro_mw.items())
     if args.load == "signoff":
-        title = f"Static IR drop of {odb.stem} at {args.scale:g} times sign-off's load"
+        title = f"Static IR drop of {odb.stem} at {args.scale:g} times sign-off's load at {args.clock_ghz:g} GHz"
         load = (f"This is sign-off's load: each SRAM draws the placeholder power of the kit's Liberty model, "
-                f"as the power table gives it, plus the specification's fixed {macros}, as sign-off adds them.")
+                f"as the power table gives it, plus the specification's fixed {macros}, as sign-off adds them. "
+                 "These are the locked figures, whatever the clock.")
     else:
-        title = f"Static IR drop of {odb.stem} at {args.scale:g} times the specification's peak load"
+        title = (f"Static IR drop of {odb.stem} at {args.scale:g} times the specification's peak load at "
+                 f"{args.clock_ghz:g} GHz")
         load = (f"This is the specification's load: each SRAM draws its fixed {macros} alone, active every "
                 f"cycle, in place of the placeholder power of the kit's Liberty model.")
+        if args.macro_scale != 1.0:
+            load += (f" These are the locked figures times {args.macro_scale:.3g}, the ratio of this clock to the "
+                     f"specification's {SPEC_CLOCK_GHZ:g} GHz, since the SRAMs have no model that follows the clock.")
     text = (f"These figures are an estimate, because the SRAMs have no power model of their own. {load} "
             f"The cells draw {source}. Everything is scaled by {args.scale:g}, which gives "
             f"{total_mw:.1f} mW, and the limit is {limit:.2f}% of the {SUPPLY_V:g} V supply on each rail. "
@@ -133,6 +142,7 @@ def worst_table(args, odb, masters, macro_mw, total_mw, limit, worst_by_net):
             "at their supply pin (x and y in um from the die's origin). The map of each rail runs from white "
             "for no drop to red at the limit "
             "and dark red beyond it. Grey marks where no standard cell sits, which covers the macros.")
+    text += f" The table was made in a checkout at {stamp()}."
     lines = [title, "=" * len(title), "", *textwrap.wrap(text, 100), ""]
     header = ("Rank", "Instance", "Cell", "Drop (mV)", f"% of {SUPPLY_V:g} V", "x (um)", "y (um)")
     for net, (worst, worst_rows) in worst_by_net.items():
@@ -185,6 +195,10 @@ def main():
                              "power table's figure as sign-off adds it (signoff)")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "ir")
     parser.add_argument("--bin", type=float, default=5.0, help="map cell, um")
+    parser.add_argument("--clock-ghz", type=float, default=SPEC_CLOCK_GHZ,
+                        help="core clock of the power table; at the specification's load the SRAM figures "
+                             "scale with it")
+    parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--rows", type=int, default=10, help="worst instances a rail in the table")
     parser.add_argument("--table", type=Path, help="table of the worst instances (default OUT/ir_worst.rst)")
     args = parser.parse_args()
@@ -192,7 +206,13 @@ def main():
     args.out.mkdir(parents=True, exist_ok=True)
     odb = args.odb.resolve()
     limits = tomllib.loads((ROOT / "signoff" / "aulla_ftm.limits.toml").read_text())
-    watts, masters = instance_power(args, odb, args.out, limits["power"]["macro_mw"])
+
+    # SRAM figures
+    # The locked figures are of the specification's 1.0 GHz. The specification's load scales them with the
+    # clock, and sign-off's load keeps them, as sign-off's own ir check does.
+    args.macro_scale = args.clock_ghz / SPEC_CLOCK_GHZ if args.load == "spec" else 1.0
+    macro_mw = {master: milliwatts * args.macro_scale for master, milliwatts in limits["power"]["macro_mw"].items()}
+    watts, masters = instance_power(args, odb, args.out, macro_mw)
     power = args.out / "power.txt"
     power.write_text("".join(f"{name}\t{value!r}\n" for name, value in watts.items()))
     rc_files = [PLATFORM / "setRC.tcl", ROOT / "flow" / "scripts" / "supply_rc.tcl"]
@@ -201,12 +221,13 @@ def main():
                                       power=power, out=args.out))
     log = args.out / "analysis.log"
     with open(log, "w") as stream:
-        subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "4", "-exit", str(script)],
+        subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit", str(script)],
                        check=True, stdout=stream, stderr=subprocess.STDOUT)
 
     limit = limits["limits"]["ir_drop_pct"] * args.scale
     total_mw = sum(watts.values()) * 1e3
-    print(f"{args.load} load: {total_mw:.1f} mW ({args.scale:g} x peak), limit {limit:.2f}%")
+    print(f"{args.load} load at {args.clock_ghz:g} GHz, SRAMs at "
+          f"{', '.join(f'{value:.3g}' for value in macro_mw.values())} mW: {total_mw:.1f} mW ({args.scale:g} x peak), limit {limit:.2f}%")
     failed = False
     worst_by_net = {}
     powered = {name.replace("\\", "") for name in watts}
@@ -249,8 +270,7 @@ def main():
         write_png(args.out / f"{net}.png", cells, columns, count)
 
     table = args.table or args.out / "ir_worst.rst"
-    table.write_text(worst_table(args, odb, masters, limits["power"]["macro_mw"], total_mw, limit,
-                                 worst_by_net))
+    table.write_text(worst_table(args, odb, masters, macro_mw, total_mw, limit, worst_by_net))
     print(f"\n{table}")
     sys.exit(1 if failed else 0)
 

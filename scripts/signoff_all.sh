@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Sign-off of the final database: the signoff command, then the project's own checks
+# Sign-off of the final database: the signoff command at both speeds, then the project's own checks and reports
 set -u
 cd "$(dirname "$0")/.."
 
@@ -16,7 +16,8 @@ step() {
     shift
     local start=$SECONDS
     echo "== $name"
-    if "$@" >"$log_dir/$name.log" 2>&1; then
+    python3 scripts/checkout_stamp.py >"$log_dir/$name.log"
+    if "$@" >>"$log_dir/$name.log" 2>&1; then
         passed=$((passed + 1))
         echo "   pass ($((SECONDS - start)) s)"
     else
@@ -27,20 +28,40 @@ step() {
     fi
 }
 
-# The sign-off command's verdict: only SIGNOFF PASS is signed off, and OPEN
-# passes this step with every miss listed in signoff/pending. SIGNOFF_RECORD=1
-# writes the run's figures to runs/signoff.csv.
+python3 scripts/checkout_stamp.py | tee "$log_dir/checkout.txt"
+step design-grade make design-grade-check
+
+# The sign-off command's verdicts
+# aulla_ftm judges the database at 1000 ps and aulla_ftm-1g1 at 909 ps, one
+# after the other and each into its own folder. Only SIGNOFF PASS is signed
+# off, and OPEN passes this step with every miss listed in signoff/pending.
+# SIGNOFF_RECORD=1 writes each configuration's rows of runs/signoff.csv, so
+# the logs after the first run say that the checkout is clean apart from it.
 record=()
 [ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
-step signoff signoff run signoff/aulla_ftm.toml -j "${SIGNOFF_CORES:-8}" -D final="$final" "${record[@]}"
-grep -E "^SIGNOFF " "$log_dir/signoff.log" | tail -n 1
+for config in ${SIGNOFF_CONFIGS:-aulla_ftm aulla_ftm-1g1}; do
+    step "signoff-$config" signoff run "signoff/$config.toml" -j "${SIGNOFF_CORES:-8}" -D final="$final" \
+        --out "build/signoff/$config" "${record[@]}"
+    grep -E "^SIGNOFF " "$log_dir/signoff-$config.log" | tail -n 1
+    [ "${SIGNOFF_RECORD:-0}" = 1 ] && export CHECKOUT_RUN_WROTE=runs/signoff.csv
+done
 
 step xcheck make xcheck
 step scan-shift make scan-shift SCAN_DB="$final_db"
 step slvt-share make slvt-share SLVT_DB="$final_db"
 step utilization make utilization UTILIZATION_DB="$final_db"
+
+# Power of the workload at 1.1 and 1.0 GHz, and the IR map at 1.1 GHz with
+# the SRAM figures scaled by the clock ratio
+step power-table make power-table POWER_SOURCE="$final"
 step ir-map make ir-map IR_SOURCE="$final"
-step timing-tables make timing-tables TIMING_SOURCE="$final"
+
+# Timing tables at both periods, each with the extraction of the run that
+# judged the database at that period. Only the SDC reads CORE_PERIOD here.
+step timing-tables-909 make timing-tables TIMING_SOURCE="$final" CORE_PERIOD=909 \
+    SIGNOFF_DIR="$PWD/build/signoff/aulla_ftm-1g1"
+step timing-tables-1000 make timing-tables TIMING_SOURCE="$final" CORE_PERIOD=1000 \
+    SIGNOFF_DIR="$PWD/build/signoff/aulla_ftm"
 
 step pictures make pictures PICTURE_SOURCE="$final"
 

@@ -13,6 +13,7 @@ CLOCKS = ("clk", "hclk")
 NUMBER = r"-?\d+\.\d"
 SUMMARY = {
     "MODE": re.compile(r"MODE (\S+) CORNER (\S+)"),
+    "PERIOD": re.compile(rf"PERIOD ({NUMBER})"),
     "DATABASE": re.compile(r"DATABASE (\S+)"),
     "PARASITICS": re.compile(r"PARASITICS (\S+)"),
     "SDC": re.compile(r"SDC (\S+)"),
@@ -99,6 +100,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", type=Path, help="the sessions' MODE_CORNER.summary, .setup.rpt and .hold.rpt")
     parser.add_argument("--source", required=True, help="name of the database, such as 6_eco")
+    parser.add_argument("--period", type=float, required=True, help="core period in ps that func must have timed")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
     parser.add_argument("--out", type=Path, required=True)
@@ -112,6 +114,9 @@ def main():
         for corner in args.corners:
             stem = args.folder / f"{mode}_{corner}"
             facts = read_summary(stem.with_suffix(".summary"), mode, corner)
+            if mode == "func" and abs(float(facts["PERIOD"]) - args.period) > 0.05:
+                raise SystemExit(f"{stem.with_suffix('.summary')}: clk was timed at {facts['PERIOD']} ps, "
+                                 f"not {args.period:g}")
             parasitics = facts["PARASITICS"]
             sessions.append((mode, corner, "placement estimate" if parasitics == "estimate" else shown(parasitics),
                              facts["UNTIMED"]))
@@ -125,10 +130,10 @@ def main():
         raise SystemExit(f"the sessions timed {len(databases)} databases: {', '.join(sorted(databases))}")
     estimated = any(parasitics == "placement estimate" for _, _, parasitics, _ in sessions)
 
-    title = f"Timing of {args.source} for hand-off (not a sign-off result)"
+    title = f"Timing of {args.source} at {args.period:g} ps for hand-off (not a sign-off result)"
     paragraphs = [
-        f"These tables give the slack of ``{databases.pop()}`` in both modes at every corner, for the chip's "
-        "team. They are a report, not a check. The ``signoff`` command judges timing, and nothing here says "
+        f"These tables give the slack of ``{databases.pop()}`` in both modes at every corner, with ``clk`` at "
+        f"{args.period:g} ps in func, for the chip's team. They are a report, not a check. The ``signoff`` command judges timing, and nothing here says "
         "that the block passes.",
         "Each mode and corner had an OpenROAD session of its own with the corner's Liberty, propagated clocks "
         "and the SDC's 5% OCV. The mode's SDC was read after the parasitics, so that the port budgets count "

@@ -152,7 +152,11 @@ proc clock_figures {clock delay} {
     return [list $worst $total $failing]
 }
 
-set lines [list "MODE $mode CORNER $corner" "DATABASE [file normalize $::env(TIMING_DB)]" \
+# Core period as the SDC set it
+set clk_period [get_property [get_clocks clk] period]
+
+set lines [list "MODE $mode CORNER $corner" [format "PERIOD %.1f" $clk_period] \
+    "DATABASE [file normalize $::env(TIMING_DB)]" \
     "PARASITICS [expr {$spef eq "estimate" ? "estimate" : [file normalize $spef]}]" \
     "SDC [file normalize $sdc]" "UNTIMED $untimed"]
 set worst_of {max {} min {}}
