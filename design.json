@@ -5,6 +5,7 @@
     "rtl/ftm_tie.sv",
     "rtl/ftm_sync.sv",
     "rtl/ftm_increment.sv",
+    "rtl/ftm_add.sv",
     "rtl/ftm_reset_sync.sv",
     "rtl/ftm_sram_256x128.sv",
     "rtl/ftm_sram_256x32.sv",

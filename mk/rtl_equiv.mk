@@ -1,7 +1,7 @@
 # Formal check of changed RTL modules against main's head before release 1.4
 
 RTL_EQUIV_REFERENCE := 0a0f851
-RTL_EQUIV_MODULES   := ftm_record_update ftm_bucket_update
+RTL_EQUIV_MODULES   := ftm_record_update ftm_bucket_update ftm_seq_update
 RTL_EQUIV_DIR       := $(BUILD)/rtl_equiv
 RTL_EQUIV           := python3 scripts/rtl_equiv.py --reference $(RTL_EQUIV_REFERENCE)
 

@@ -89,6 +89,7 @@ module ftm_record_update (
     logic [23:0]  packets;
     logic [14:0]  reorders_next;
     logic [23:0]  packets_next;
+    logic [47:0]  delay_sum_next;
     logic [47:0]  delay_sum;
     logic         behind;
     logic         late;
@@ -277,13 +278,19 @@ module ftm_record_update (
         .sum(packets_next)
     );
 
+    ftm_add #(.WIDTH(48)) u_delay_add (
+        .a(delay_sum),
+        .b({8'd0, operand_delay}),
+        .sum(delay_sum_next)
+    );
+
     // Updated record
     assign updated_word[23:0]   = late ? expected : next_seq;
     assign updated_word[24]     = 1'b1;
     assign updated_word[39:25]  = late ? reorders_next : reorders;
     assign updated_word[55:40]  = (valid & ~behind) ? loss_sum : losses;
     assign updated_word[79:56]  = packets_next;
-    assign updated_word[127:80] = delay_sum + {8'd0, operand_delay};
+    assign updated_word[127:80] = delay_sum_next;
 
     // Register access, merged into one lane for a write
     // The lane is picked by a constant-index loop. Written at a variable offset, the

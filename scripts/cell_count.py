@@ -30,22 +30,32 @@ def main():
     flavours = {"L": 0, "R": 0, "SL": 0}
     unknown = []
     with open(sys.argv[1]) as stream:
-        for line in stream:
-            match = CELL_LINE.match(line)
-            if not match:
-                continue
-            count, area, cell = int(match[1]), float(match[2]), match[3]
-            if cell == "cells":
-                continue
-            if cell.startswith("$"):
-                unknown.append(cell)
-                continue
-            kind = kind_of(cell)
-            counts[kind] = counts.get(kind, 0) + count
-            areas[kind] = areas.get(kind, 0.0) + area
-            flavour = FLAVOUR.search(cell)
-            if flavour:
-                flavours[flavour[1]] += count
+        lines = stream.read().splitlines()
+
+    # A netlist with kept submodules has a section per module and a design
+    # hierarchy section with the totals; only the totals are counted.
+    modules = {line.strip("= ") for line in lines if line.startswith("=== ")}
+    if "design hierarchy" in modules:
+        lines = lines[lines.index("=== design hierarchy ===") + 1:]
+    elif len(modules) > 1:
+        sys.exit(f"cell_count.py: {len(modules)} modules and no design hierarchy section in {sys.argv[1]}")
+
+    for line in lines:
+        match = CELL_LINE.match(line)
+        if not match:
+            continue
+        count, area, cell = int(match[1]), float(match[2]), match[3]
+        if cell == "cells" or cell in modules:
+            continue
+        if cell.startswith("$"):
+            unknown.append(cell)
+            continue
+        kind = kind_of(cell)
+        counts[kind] = counts.get(kind, 0) + count
+        areas[kind] = areas.get(kind, 0.0) + area
+        flavour = FLAVOUR.search(cell)
+        if flavour:
+            flavours[flavour[1]] += count
     if not counts:
         sys.exit(f"cell_count.py: no cells found in {sys.argv[1]}")
     if unknown:

@@ -69,6 +69,7 @@ def elaborate(module, files, stub, name, folder):
         f"read_slang {stub} {' '.join(files)} --top {module} -D SYNTHESIS",
         f"hierarchy -top {module}",
         "proc",
+        "setattr -mod -unset keep_hierarchy",
         "flatten",
         "opt_clean",
         f"rename {module} {name}",
