@@ -260,4 +260,6 @@ port_clock_report $port_pins "end of the tree stage" $::env(REPORTS_DIR)/clock_b
 read_mode shift
 report_corner_timing 4_cts_shift
 
+# Buffers left without a load by the scan order, once no timing command follows
+puts "Scan order: [scan_prune_all] buffers without a load removed"
 write_db $::env(RESULTS_DIR)/4_cts.odb

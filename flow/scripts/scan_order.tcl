@@ -72,7 +72,25 @@ foreach inst [$block getInsts] {
 }
 
 # Loads left on the old scan nets: buffers that served only a scan input
+# Their removal waits for the end of the stage (scan_prune_all). Destroyed
+# here, in the middle of the timing session, they left the resizer holding a
+# pin that no longer existed, and repair_design stopped with signal 11.
+set ::scan_prune_nets {}
+
+proc scan_prune_all {} {
+    set block [ord::get_db_block]
+    set removed 0
+    foreach name $::scan_prune_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            incr removed [scan_prune $net]
+        }
+    }
+    return $removed
+}
+
 proc scan_prune {net} {
+    set removed 0
     set block [ord::get_db_block]
     while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
         set loads 0
@@ -86,13 +104,15 @@ proc scan_prune {net} {
         }
         if {$loads > 0 || $driver eq "NULL"
             || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
-            return
+            return $removed
         }
         set input [[$driver findITerm A] getNet]
         odb::dbInst_destroy $driver
         odb::dbNet_destroy $net
+        incr removed
         set net $input
     }
+    return $removed
 }
 
 set report [open $::env(REPORTS_DIR)/scan_order.txt w]
@@ -147,7 +167,7 @@ foreach head $heads {
         if {$old_net ne $new_net} {
             $si disconnect
             $si connect $new_net
-            scan_prune $old_net
+            lappend ::scan_prune_nets [$old_net getName]
             incr moved
         }
     }
