@@ -221,6 +221,8 @@ report_hold_classes 4_cts_shift_before_hold 5
 read_mode func
 report_hold_classes 4_cts_func_before_hold 5
 write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+if {[tree_setting SLVT_SWAP 0]} {source $::env(PROJECT_ROOT)/flow/scripts/slvt_swap.tcl}
+if {[tree_setting INPUT_HOLD 0]} {source $::env(PROJECT_ROOT)/flow/scripts/input_hold.tcl}
 unset_dont_use [get_lib_cells */HB*]
 read_mode shift
 repair_timing -hold -hold_margin 5 -verbose
