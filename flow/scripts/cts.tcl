@@ -229,6 +229,7 @@ repair_timing -hold -hold_margin 5 -verbose
 read_mode func
 repair_timing -hold -hold_margin 5 -verbose
 detailed_placement
+if {[tree_setting SLEW_FIX 0]} {source $::env(PROJECT_ROOT)/flow/scripts/slew_fix.tcl}
 check_placement -verbose
 
 # Reports

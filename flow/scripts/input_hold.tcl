@@ -6,8 +6,12 @@
 # repair runs. The candidates are the Pareto front of FF delay against SS
 # delay over HB1xp67 to HB4xp67 in the three flavours, slowest at FF last.
 # An input that needs more than the last cell gives keeps it, and the
-# generic repair finishes the rest.
+# generic repair finishes the rest. Each cell is placed beside the input's
+# first load and sized for 3 ps over the repair's margin, because an input
+# left a fraction of a picosecond short after legalization takes a whole
+# second cell from the generic repair.
 set input_hold_margin 5.0
+set input_hold_headroom 3.0
 set input_hold_setup_floor 10.0
 set input_hold_cells {
     HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_L
@@ -54,13 +58,13 @@ set shift_slacks [input_hold_slacks $input_hold_ports]
 read_mode func
 set func_slacks [input_hold_slacks $input_hold_ports]
 
-# Hold and setup slack of a port in the loaded mode
+# Hold or setup slack of the worst path from a port in the loaded mode
 proc port_slack {port kind} {
-    set slack [get_property $port $kind]
-    if {![string is double -strict $slack]} {
+    set path [find_timing_paths -from $port -path_delay [expr {$kind eq "slack_min" ? "min" : "max"}]]
+    if {[llength $path] == 0} {
         return 1e6
     }
-    return [sta::time_sta_ui $slack]
+    return [sta::time_sta_ui [[lindex $path 0] slack]]
 }
 
 # One cell at each port short of hold
@@ -75,10 +79,18 @@ dict for {name func_slack} $func_slacks {
         continue
     }
     set port [get_ports $name]
+    set port_before [port_slack $port slack_min]
     set net [[$block findBTerm $name] getNet]
+    set location {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        }
+    }
     set before [llength [$block getInsts]]
     insert_buffer -buffer_cell [lindex $input_hold_cells 0] -net [get_nets [$net getName]] \
-        -buffer_name input_hold -net_name input_hold_net
+        -location $location -buffer_name input_hold -net_name input_hold_net
     if {[llength [$block getInsts]] != $before + 1} {
         error "input hold: no cell inserted at $name"
     }
@@ -93,14 +105,16 @@ dict for {name func_slack} $func_slacks {
     if {$cell eq "NULL" || ![string match input_hold* [$cell getName]]} {
         error "input hold: the cell at $name is not on the port's net"
     }
-    dict set inserted $name [list [$cell getName] $func_slack [expr {$input_hold_margin - $slack}]]
+    dict set inserted $name [list [$cell getName] $port_before [expr {$input_hold_margin + $input_hold_headroom - $slack}]]
 }
 estimate_parasitics -placement
 
 # Smallest cell that covers the need
-# The func slack is timed again for each candidate: the change from before
-# the insertion is the cell's own delay at FF on its real load, and it covers
-# both modes, since the corner and the cell are the same in each.
+# The port's hold slack in the functional mode is timed again for each
+# candidate: its change from before the insertion is the cell's own delay at
+# FF on its real load, and it covers both modes, since the corner and the
+# cell are the same in each. Both readings are path slacks, because the
+# port's slack property did not follow replace_cell here.
 set counts {}
 set short {}
 dict for {name entry} $inserted {
