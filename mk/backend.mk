@@ -31,7 +31,14 @@ TREE_GATE_SIZE    ?= 3
 TREE_LEAVES       ?= sized
 TREE_LEAF_VT      ?= L
 TREE_LEAF_SINKS   ?= 7
-TREE_ENV = TREE_ROOT_BUFFER=$(TREE_ROOT_BUFFER) TREE_GATES=$(TREE_GATES) TREE_GATE_GROUP=$(TREE_GATE_GROUP) \
+# Repairs at the end of the tree stage: SLVT on the paths within 10% of the
+# period before hold repair, and design rules again at the end (both from
+# release 1.4). One delay cell per port input (INPUT_HOLD) was priced on the
+# 1.1 GHz tree stage and did not pay (runs/hold_price_1.rst), so it is off.
+SLVT_SWAP  ?= 1
+SLEW_FIX   ?= 1
+INPUT_HOLD ?= 0
+TREE_ENV = SLVT_SWAP=$(SLVT_SWAP) SLEW_FIX=$(SLEW_FIX) INPUT_HOLD=$(INPUT_HOLD) TREE_ROOT_BUFFER=$(TREE_ROOT_BUFFER) TREE_GATES=$(TREE_GATES) TREE_GATE_GROUP=$(TREE_GATE_GROUP) \
            TREE_INPUTS_EARLY=$(TREE_INPUTS_EARLY) TREE_VT=$(TREE_VT) TREE_GATE_SIZE=$(TREE_GATE_SIZE) \
            TREE_LEAVES=$(TREE_LEAVES) TREE_LEAF_VT=$(TREE_LEAF_VT) TREE_LEAF_SINKS=$(TREE_LEAF_SINKS)
 
@@ -40,6 +47,7 @@ cts: place
 	        flow/scripts/cts.py flow/scripts/cts.tcl flow/scripts/tree_plan.tcl flow/scripts/select_clock.tcl \
 	        flow/scripts/clock_balance.tcl \
 	        flow/scripts/port_clock.tcl flow/scripts/scan_order.tcl flow/scripts/corners.tcl mk/backend.mk \
+	        flow/scripts/slvt_swap.tcl flow/scripts/slew_fix.tcl flow/scripts/input_hold.tcl \
 	    --outputs $(FLOW_DIR)/4_cts.odb -- \
 	    env $(SDC_ENV) $(TREE_ENV) $(ORFS) NUM_CORES=$(STAGE_THREADS) RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/cts.py \
 	        RUN_LOG_NAME_STEM=4_cts run
