@@ -278,9 +278,9 @@ module ftm_record_update (
         .sum(packets_next)
     );
 
-    ftm_add #(.WIDTH(48)) u_delay_add (
+    ftm_add #(.WIDTH(48), .WIDTH_B(40)) u_delay_add (
         .a(delay_sum),
-        .b({8'd0, operand_delay}),
+        .b(operand_delay),
         .sum(delay_sum_next)
     );
 
