@@ -6,7 +6,10 @@ once for ordinary operation, once at limits, errors and mode changes, and once a
 the budgets. A second reading of the plan later added four cases (S1 to S4), and the two Murphi
 models added two more (M1 and M2). The plan for the metal-only revision (release 1.3 with
 its spare cells, release 1.3.1 in metal) was reviewed once against the requirements, the
-project as released in 1.2 and the sign-off command's help, which added E1 to E5. Each row
+project as released in 1.2 and the sign-off command's help, which added E1 to E5. The plan
+for the 1.1 GHz grade (release 1.4) was reviewed once against the requirements, the
+speed-grade trial, the sign-off configurations and SDCs and the command's help, which added
+G1 to G5. Each row
 gives the failing case as it was worked through, its severity, the fix that the plan
 and the specification now carry, and the bench run or sign-off check that covers it.
 Bench runs are named by their plusargs (``test=NAME``), and the other runs have their
@@ -211,6 +214,59 @@ records in ``runs/``.
      - ``AO22``, ``AOI22`` and ``OAI22`` with spare inverters stand in.
      - ``signoff_15`` (spare table: 52 each of ``AO22x1``, ``AOI22x1`` and
        ``OAI22x1``, and 104 ``INVx2``, among 952 spares)
+   * - G1
+     - The plan put the ``modify_hit`` copies on ``result``'s gated branch. There a copy
+       loads only in odd cycles with an operation in the modify stage and no longer
+       resets, so with ``read_slot`` high, ``read_hit`` at 1 and nothing in the modify
+       stage the RTL copy takes 1 and the netlist copy holds. The bench passes and
+       sign-off's ``equiv`` fails.
+     - high
+     - Each copy keeps the original's clock, enable and synchronous reset and a keep
+       attribute holds it apart in synthesis. The tree stage moves the copies onto the
+       net that feeds the result gate's clock pin, ungated (``select_clock.tcl``).
+     - ``make rtl-equiv`` and its selftest in CI; sign-off's ``equiv`` on the tree
+       stage's database of ``int2`` (``runs/grade_1.rst``). No routed run yet.
+   * - G2
+     - ``pass_in[366]`` needs 63.5 ps of hold at FF and an LVT buffer gives about 14 ps,
+       so buffers sized one at a time would need 4,000 or more over 1,330 inputs, and
+       the 1.1 GHz tree stage already held 2,928 hold cells.
+     - high
+     - One delay cell per input sized to its FF need, priced on the trial's tree
+       database before it is adopted. The hold bar stays at 1.3's +2.1 ps at FF, and
+       the inputs' cells may be counted apart.
+     - ``runs/hold_price_1.rst`` (not adopted: a sizing error left most inputs short),
+       ``int3b`` in ``runs/grade_1.rst``. Open: the pass-through class misses the tree
+       gate at -10.4 ps, and no routed hold figure exists.
+   * - G3
+     - The planned changes touched neither the sequence engine (+27.0 ps) nor egress
+       (+17.8 ps) at the trial's tree stage, so a +30 ps gate had no path to it.
+     - medium
+     - Both read and fixed at their cause: ABC mapped the increments of the loops as
+       ripple chains against the depth of the block's deepest cone, so they are now
+       blocks of their own through synthesis (``ftm_increment``, ``ftm_add``). The gate
+       is +20 ps in every class.
+     - ``make path-classes`` at the tree stage: sequence engine +112.4 ps, egress
+       +110.0 ps in ``int3a`` (``runs/grade_1.rst``)
+   * - G4
+     - Sign-off allows 5% of the period at port registers, 45.5 ps at 909 ps, so a
+       register at 46 to 50 ps passes ``aulla_ftm`` and fails ``aulla_ftm-1g1``, as
+       ``u_bridge.op_wdata[20]`` once moved from 28.5 ps to 51.7 ps after routing.
+     - medium
+     - The bar is 45 ps, and the ECO round's port step narrows its window from 40 to
+       35 ps; the tree stage keeps 25 ps.
+     - Open: sign-off's clocks check under ``aulla_ftm-1g1`` needs a routed run. The
+       tree stage of ``int3a`` ends within -25.0 / +30.4 ps.
+   * - G5
+     - The plan claimed slew within 90% of 320 ps as 1.3 held, but 1.3 read 290.8 ps
+       after its last route, and the 1.1 GHz tree stage left six pins over 320 ps that
+       nobody traced.
+     - medium
+     - The bar is 320 ps at every corner after the last route. The six were traced:
+       five on one placement buffer's net (``place7053``, 140 um) and one scan input
+       131 um from its chain neighbour; the tree stage now repairs design rules again
+       at its end (``slew_fix.tcl``).
+     - Tree stage slew report: 0 misses in ``int3a`` (``runs/grade_1.rst``). Open:
+       sign-off's electrical check after a route.
 
 
 Budget notes that held

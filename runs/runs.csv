@@ -84,3 +84,9 @@ speed_3_cts,cts,-0.0648,-3.160,0.0048,,,20061,3014,7.7,"tree stage of speed_3: s
 signoff_17,eco (sign-off),0.0128,0.000,0.0021,0,0,20127,3897,162,"make signoff of cb831dc from an empty build folder, 8 router threads, without SIGNOFF_RECORD: 6_eco.odb and 6_eco.gds equal signoff_15's digests; place -14.45 ps (TNS -202.8), tree +16.6 ps; route 72.1 min, ECO round 54.6 min (one round, markers as in signoff_15), sign-off 19.3 min: SIGNOFF FAIL on record alone (cell area and wire length against release 1.2's table at cb831dc; every figure equals signoff_15's row); start of release 1.3.1's run"
 place_4,place,0.0525,0.000,,,,19357,,3.1,"make place of 399b5ba (folded sources, flow of main's head) in a clean checkout from an empty build folder, 8 threads: the same slack as speed_1 on 3 threads"
 signoff_18,eco-layout (sign-off and release bars),0.0128,0.000,0.0021,0,0,,3897,72,"release run of b0e79dc in a clean checkout on signoff_17's base files, 4 layout threads: without the scan chain report make eco-signoff stopped at eco-base-check naming it; with it, eco-signoff status 0 in 51.8 min (eco-layout 18.8 min, two rounds, 3 neighbours opened, 0 other nets moved; SIGNOFF PASS aulla_ftm-eco 29 passed; own checks and views with read-back pass), eco-release-bars status 0 in 20.2 min (30 passed); checkout clean throughout; release 1.3.1"
+base909,cts,0.0107,0.000,0.0046,,,19993,2928,9.6,"make cts CORE_PERIOD=909 of 0a0f851 (main's head) in a clean clone, 4 threads: equal to the trial's speed_2 (record loop +10.7, pass-through +28.4, 6 slew misses)"
+rtl909,cts,-0.0089,-0.024,0.0048,,,19988,2791,10.5,"45f0d34: modify_hit as eight copies per engine; record loop +10.1 (increment behind the select, 570 ps ripple), bucket +27.9, core reset -8.9 (5 failing)"
+inc909,cts,0.0110,0.000,0.0048,,,20064,2880,10.3,"ca72382: loop increments kept as blocks of their own through synthesis; sequence +101.1, bucket +66.1, egress +42.1, pass-through +47.6; record loop +11.5 on the delay-sum adder"
+int1,cts (crashed),,,,,,,,8.9,"778abba: with the delay-sum adder apart, select copies on the result gate's clock net, reset synchronizer at the centre of its loads, the 1.1 GHz sign-off set-up; repair_design stopped with signal 11 in findFlatDbNet"
+int2,cts,-0.0163,-0.076,0.0049,,,20124,3182,14.8,"dfa9046: scan-order buffers removed at the end of the stage, SLVT swap (1,242 cells, 6.9%) and late design-rule repair; every class but pass-through (-7.0) above +33 ps; 26 slew misses, 25 on the delay-sum adder's tie net; sign-off equiv passes on 4_cts"
+int3a,cts,-0.0130,-0.088,0.0048,,,20111,3097,14.5,"0f1b8a7: adder widens its narrow operand inside; record loop +45.1, core reset +105.6, every class but pass-through (-10.4, 11 failing; two RVT HB4xp67 per pass_in) above +79; 0 slew misses; 1,100 SLVT swaps, 6.8%"

@@ -48,19 +48,33 @@ digests (`runs/signoff_17.rst`).
 | Outline | 157.788 x 251.370 um | met | `signoff_18` |
 | DRC, LVS | clean | clean (LVS traces pins, the kit has no device deck) | `signoff_18` |
 
-Main's head carries release 1.3.1's function in its own sources (the fold,
-`runs/fold_diff.rst`) and the core period as a setting of the flow. It is placed but not
-signed off. `make place` in a clean checkout of `399b5ba`, whose flow is that of the head,
-from an empty build folder (run `place_4`, picture `runs/place_4.png`) reads +52.5 ps of
-setup slack at SS on placement estimates, where release 1.3's placement (run `signoff_17`)
-read -14.5 ps before the tree stage repaired it to +16.6 ps. Sign-off's function checks
-pass on the folded sources in CI. The bench and `tests/cases/counters.hex` left the lock
-for the fold, and as the head leaves them they are the ones to lock again before the
-speed-grade work. The speed-grade trial (`runs/speed_trial.rst`, runs `speed_1` to
-`speed_3`) took the folded sources to the tree stage at 1.0, 1.1 and 1.2 GHz with no design
-change: +31.7, +10.7 and -64.8 ps at SS. It recommends 1.1 GHz, with a replicated
-forwarding select in the record and bucket engines and about 1,100 SLVT cells. None of
-that is built yet.
+Main's head builds the 1.1 GHz grade that is to become release 1.4, with release 1.3.1's
+function and ID. `CORE_PERIOD` defaults to 909 ps, and `make signoff` is to judge the one
+database twice, by `signoff/aulla_ftm.toml` at 1.0 GHz and by `signoff/aulla_ftm-1g1.toml`
+at 909 ps. The grade has been built to the tree stage only, and it misses the tree-stage
+gate in one class (`runs/grade_1.rst`, run `int3a` of commit `0f1b8a7`):
+
+| Class at the tree stage, SS, 909 ps | Gate | Trial `speed_2` | `int3a` |
+|---|---|---|---|
+| Record loop | +20 ps | +10.7 ps | +45.1 ps |
+| Bucket engine | +20 ps | +11.8 ps | +163.4 ps |
+| Sequence engine | +20 ps | +27.0 ps | +112.4 ps |
+| Egress | +20 ps | +17.8 ps | +110.0 ps |
+| Core reset | +20 ps | +12.0 ps | +105.6 ps |
+| Pass-through | +20 ps | +28.4 ps | -10.4 ps (11 endpoints) |
+| Every other class | +20 ps | +60.0 ps or more | +79.7 ps or more |
+| Hold at FF, func / shift | met | +4.6 / +5.9 ps | +4.8 / +5.3 ps |
+| Hold cells | | 2,928 | 3,097 |
+| Signal slew misses | none | 6 | 0 |
+| SLVT share | at most 25% | 4.7% | 6.8% |
+
+The changes are the forwarding select as eight copies per engine clocked from the net of
+the result gate, the loop increments and the delay-sum adder mapped as blocks of their own,
+the core reset synchronizer at the centre of its loads with a planned buffer tree, an SLVT
+swap on near-critical paths and a late design-rule repair. The own formal check (`make
+rtl-equiv`) proves the changed modules equal to `0a0f851`'s, sign-off's `equiv` passed on
+a tree-stage database, and the locked bench, coverage and mutants pass in CI. Nothing of
+the grade has been routed or signed off.
 
 ## Releases
 
@@ -112,6 +126,14 @@ Closed:
   fails on a round that misses its target.
 - Review table: the five findings of the metal-only revision's review (E1 to E5) with their
   cases, fixes and covering runs (`doc/design_review.rst`).
+- The grade's set-up and design work (release 1.4, parts 1 and 2, not its release run):
+  the bench and `counters.hex` are back in the lock as main left them at `0a0f851`;
+  `signoff/aulla_ftm-1g1.toml` with `design-1g1.json` (clk at 0.909 ns, written and checked
+  by `scripts/design_grade.py`) passes `signoff validate` and `--only lock,design,bench` in
+  CI; the body shared by both configurations is `signoff/aulla_ftm.common.toml`, so they
+  cannot drift. The review's G1 to G5 have rows in `doc/design_review.rst`, with what is
+  still open in each. The six slew misses of the trial were traced (`runs/grade_1.rst`,
+  `runs/hold_price_1.rst`).
 - Speed-grade trial (part 3): `CORE_PERIOD` sets the core clock of the constraints and
   synthesis (default 1000 ps, which gives the same netlist and constraints as before), and
   `make path-classes` reads the endpoints by class. Runs `speed_1` to `speed_3` and the plan
@@ -121,12 +143,25 @@ Closed:
 - Earlier work (clock tree recovery, ECO round, slew mend, port balance, run time of the
   route) is closed as `doc/history.rst` and the run records describe it.
 
-Open (none of them is a sign-off item):
-- Main's head is placed, not routed or signed off. Its `make signoff` from an empty build
-  folder is the next base's first run.
-- The speed-grade plan is estimated from placement and the tree stage. None of its fixes is
-  built, the in-memory SLVT swap was not timed for hold or power, and the six slew misses of
-  the 1.1 GHz tree stage were not traced.
+Open (none of them is a sign-off item of a release):
+- Release 1.4 (the 1.1 GHz grade) is not built past the tree stage. Its pass-through class
+  misses the +20 ps gate at -10.4 ps, where two RVT hold cells on each `pass_in` input
+  take about 270 ps at SS (`runs/grade_1.rst`). Run `int3b` tries one delay cell per input
+  sized to its FF need (`runs/hold_price_1.rst`). The release run (`make signoff
+  SIGNOFF_RECORD=1` and `make release-bars` for both configurations), its views, tables,
+  IR maps, power at both speeds, integration notes and the digests of its base in
+  `eco/base.sha256` all wait for the gate.
+- The sign-off plumbing of the two configurations (`scripts/signoff_all.sh`, `make
+  power-table`, the scaled IR map, timing tables at both periods) has been run only on
+  small inputs and stubs, and the power table's figure names come from the command's help,
+  not from a real report.
+- The select step's report gives up to 158 ps at SS on the net of one result gate and its
+  selects in run `int2`, where the stage's worst register clock pin reads 46.8 ps; which
+  pin the first figure measures has not been read. The step also leaves four to six tree
+  leaves without loads.
+- The scan order's load-free buffers are now removed at the end of the tree stage, after a
+  crash of `repair_design` in run `int1`; that the crash came from them is likely, not
+  proven.
 - Release 1.3's hold margin at FF is +2.1 ps (`signoff_15`): enough for the block's sign-off
   and for metal revisions that keep every other wire, but thin against flat timing at the
   chip, which can read hold inside a block a few picoseconds worse.
@@ -155,12 +190,15 @@ model` also needs Debian's `rumur`.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The test command: installs what CI needs, then `make ci` |
-| `make ci` | Model tests, sign-off function checks with mutants, flow to global placement, early sign-off, floorplan checks, the selftests of the ECO round's decision, the base's digest check, the patch builder and the mask comparison |
+| `make ci` | Model tests, the own equivalence check and its selftest, sign-off function checks with mutants at 1.0 GHz and bench at 909 ps, flow to global placement, early sign-off, floorplan checks, the selftests of the ECO round's decision, the base's digest check, the patch builder and the mask comparison |
 | `make bench` | All bench runs with Verilator |
 | `make bench-stages5` | The R1 run at `STAGES` 5 |
 | `make model` | The two Murphi models |
 | `make place` | Synthesis, floorplan, scan, power grid and placement |
-| `make signoff` | Every stage to GDS with the ECO round (up to `ECO_ROUNDS`, 3, while the flow's own timing shows a miss), then `signoff` and the project's own checks |
+| `make signoff` | Every stage to GDS with the ECO round (up to `ECO_ROUNDS`, 3, while the flow's own timing shows a miss), then `signoff` with `aulla_ftm` (1.0 GHz) and `aulla_ftm-1g1` (909 ps), and the project's own checks and reports |
+| `make rtl-equiv`, `make rtl-equiv-selftest` | Own formal check of the modules changed for the grade against `0a0f851`, and its failure on two changed copies |
+| `make design-grade`, `make design-grade-check` | Writes and checks `design-1g1.json`, design.json with clk at 909 ps |
+| `make power-table` | Workload power of both configurations, with the clock power and sign-off's `ir` figures |
 | `make eco-timing-selftest` | Shows the ECO round's decision script asking for another round on a miss and failing on a garbled or partial slack table |
 | `make eco-signoff`, `make eco-release-bars` | A metal revision on the base's `6_eco` and scan chain report in `build/flow` (checked against `eco/base.sha256` first): patch from spares, metal route, sign-off with `signoff/aulla_ftm-eco.toml`, own checks, layer comparison and views (`eco-patch`, `eco-layout`, `eco-gds-layers`, `eco-views`). On main `eco/` holds no patch, so they stop at `eco-source`; release 1.3.1 is built from its own checkout |
 | `make eco-base-check` | Checks the base's files in `build/flow` against `eco/base.sha256` and names a missing, changed or unlisted one |
@@ -169,13 +207,13 @@ model` also needs Debian's `rumur`.
 | `make views-check` | Reads the abstract and each timing model back and times a path through them |
 | `make timing-tables` | Hand-off timing tables of `TIMING_SOURCE` in both modes at SS, TT and FF, from sign-off's extraction |
 | `make ir-map` | IR map and worst-instance tables of `IR_SOURCE` at 1.25 times the workload's power, from sign-off's power table |
-| `make release-bars` | `signoff run --release` on the database that the last `make signoff` judged, into `build/release_bars` |
+| `make release-bars` | `signoff run --release` of both configurations on the database that the last `make signoff` judged, into `build/release_bars` |
 | `make path-classes` | Setup endpoints of `PATHS_SOURCE` (default `3_place`; `4_cts` with propagated clocks) by path class at SS on placement estimates: failing, within 10% of the core period, the worst path of each class, and the same after an in-memory SLVT swap, as an estimate |
 | `make tree-table` | Table of the clock tree of `TREE_SOURCE` (default `4_1_cts_tree`, the tree before hold repair): sinks by class, cells by level, added cells and their reasons |
 
-`CORE_PERIOD` (ps, default 1000) sets the core clock of both SDCs and of synthesis for a
-trial of a faster speed grade, in a build folder of its own (`make place
-BUILD=build_p909 CORE_PERIOD=909`). Sign-off always judges 1000.
+`CORE_PERIOD` (ps, default 909, the 1.1 GHz grade) sets the core clock of both SDCs and of
+synthesis. `make place CORE_PERIOD=1000` in a build folder of its own builds for 1.0 GHz
+alone. Each sign-off configuration pins its own period whatever the build used.
 
 Tools: besides those above, `make views` and `make timing-tables` need sign-off's own
 extraction of the database, so they run after `signoff`. `make signoff` runs them last.
