@@ -121,8 +121,36 @@ buffer, and a capture register clocked 40 ps before the mean arrival::
 
 The hold need of these inputs is fixed by the FF corner. What moved between ``inc909`` and
 ``int2`` is the place of the second hold cell and the capture clock, and we have not found
-which of the changes of ``int1`` and ``int2`` moved them. ``int3b`` tries the planned cure,
-one delay cell per input sized to its need at FF (``runs/hold_price_1.rst``).
+which of the changes of ``int1`` and ``int2`` moved them.
+
+``int3b`` tried the planned cure, one delay cell per input sized to its need at FF
+(``INPUT_HOLD=1``, ``runs/hold_price_1.rst``). It made things worse, and it is not adopted:
+
+=====================================  ==========  ==========
+Figure at the end of the tree stage    int3a       int3b
+=====================================  ==========  ==========
+Pass-through WNS, failing / <10%       -10.4, 11 / 461   -18.3, 20 / 528
+Stage's own setup at SS, func          -13.0 ps    -21.0 ps
+Input delay cells                      0           1,277 (1,201 ``HB4xp67`` RVT)
+Hold cells of the generic repair       3,097       1,885
+Hold at FF, func / shift               +4.8 / 5.3  +4.9 / 5.3
+Stage wall time, 6 threads             14.5 min    54.6 min
+=====================================  ==========  ==========
+
+Every other class read the same as in ``int3a``. The sizing picked the largest cell for 94%
+of the inputs, and the generic repair still put an ``HB4xp67`` ahead of it, so one cell of
+this kit does not cover the need of a ``pass_in`` input at FF. The worst path shows the
+other half of the cause: the input's delay cell drives the 5.3 fF wire to the input buffer,
+which costs it 164 ps at SS where the same cell takes 118 ps with 1.6 fF::
+
+       1    1.5   15.4    5.4  865.3 v pass_in[341] (in)
+       1    1.6   48.5  117.5  982.8 v hold13841/Y (HB4xp67_ASAP7_75t_R)
+       1    5.3  107.4  164.0 1146.8 v input_hold12630/Y (HB4xp67_ASAP7_75t_R)
+       1    4.2   28.0   53.8 1200.6 v input8692/Y (BUFx2_ASAP7_75t_L)
+                                 -18.3   slack (VIOLATED)
+
+The next attempt should keep the wire on a buffer and put the delay cells beside the
+capture register, where each drives under 2 fF. That was not run.
 
 Equivalence
 -----------
@@ -142,10 +170,10 @@ design,bench,coverage,mutants``: 16 of 16, 3 of 3, 2 of 2), and CI passed on ``d
 Not done
 --------
 
-The gate is missed in one class, so nothing was routed. The single delay cell per input
-was priced on ``base909`` and lost there to a sizing error that left most inputs a few
-picoseconds short (``runs/hold_price_1.rst``); the corrected script runs for the first
-time in ``int3b``. The select clocking left four to six leaf buffers of the tree without loads
+The gate is missed in one class after three integrated attempts (``int2``, ``int3a``,
+``int3b``), so nothing was routed and the grade stays pending. The single delay cell per
+input lost on ``base909`` to a sizing error (``runs/hold_price_1.rst``) and, with the
+sizing corrected, in ``int3b``. The select clocking left four to six leaf buffers of the tree without loads
 (``select_clock.txt``) and they stay in the database. The same report gives up to 158 ps
 at SS on the net of one gate and its selects in ``int2`` (152 ps through a buffer of their
 own) where the stage's worst register clock pin reads 46.8 ps; we have not read which pin

@@ -90,3 +90,4 @@ inc909,cts,0.0110,0.000,0.0048,,,20064,2880,10.3,"ca72382: loop increments kept 
 int1,cts (crashed),,,,,,,,8.9,"778abba: with the delay-sum adder apart, select copies on the result gate's clock net, reset synchronizer at the centre of its loads, the 1.1 GHz sign-off set-up; repair_design stopped with signal 11 in findFlatDbNet"
 int2,cts,-0.0163,-0.076,0.0049,,,20124,3182,14.8,"dfa9046: scan-order buffers removed at the end of the stage, SLVT swap (1,242 cells, 6.9%) and late design-rule repair; every class but pass-through (-7.0) above +33 ps; 26 slew misses, 25 on the delay-sum adder's tie net; sign-off equiv passes on 4_cts"
 int3a,cts,-0.0130,-0.088,0.0048,,,20111,3097,14.5,"0f1b8a7: adder widens its narrow operand inside; record loop +45.1, core reset +105.6, every class but pass-through (-10.4, 11 failing; two RVT HB4xp67 per pass_in) above +79; 0 slew misses; 1,100 SLVT swaps, 6.8%"
+int3b,cts,-0.0210,-0.234,0.0049,,,20117,3162,54.6,"0f1b8a7 with INPUT_HOLD=1: 1,277 input delay cells (1,201 HB4xp67 RVT) and 1,885 more from the generic repair; pass-through -18.3 (20 failing), other classes as int3a; not adopted"

@@ -146,8 +146,10 @@ Closed:
 Open (none of them is a sign-off item of a release):
 - Release 1.4 (the 1.1 GHz grade) is not built past the tree stage. Its pass-through class
   misses the +20 ps gate at -10.4 ps, where two RVT hold cells on each `pass_in` input
-  take about 270 ps at SS (`runs/grade_1.rst`). Run `int3b` tries one delay cell per input
-  sized to its FF need (`runs/hold_price_1.rst`). The release run (`make signoff
+  take about 270 ps at SS (`runs/grade_1.rst`), the second driving the long wire to the
+  input buffer. One delay cell per input sized to its FF need (run `int3b`) read -18.3 ps
+  and is not adopted. After three integrated attempts the grade is pending, and `make
+  place CORE_PERIOD=1000` still builds the 1.0 GHz part. The release run (`make signoff
   SIGNOFF_RECORD=1` and `make release-bars` for both configurations), its views, tables,
   IR maps, power at both speeds, integration notes and the digests of its base in
   `eco/base.sha256` all wait for the gate.
@@ -155,9 +157,10 @@ Open (none of them is a sign-off item of a release):
   power-table`, the scaled IR map, timing tables at both periods) has been run only on
   small inputs and stubs, and the power table's figure names come from the command's help,
   not from a real report.
-- The select step's report gives up to 158 ps at SS on the net of one result gate and its
-  selects in run `int2`, where the stage's worst register clock pin reads 46.8 ps; which
-  pin the first figure measures has not been read. The step also leaves four to six tree
+- The select step's report gives up to 158 ps of slew at SS on one result gate and its
+  selects in run `int2`, read before the tree is legalized, and 152 ps with the buffer that
+  it adds; at the end of the stage the worst register clock pin, a select copy, reads
+  46.8 ps. Why the buffer gained nothing has not been read. The step also leaves four to six tree
   leaves without loads.
 - The scan order's load-free buffers are now removed at the end of the tree stage, after a
   crash of `repair_design` in run `int1`; that the crash came from them is likely, not
