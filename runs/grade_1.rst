@@ -96,8 +96,8 @@ location, 24 loads a leaf (``reset_plan.tcl``). The class went from +12.0 to +54
 
 **Crash in ``int1``.** ``repair_design`` stopped with signal 11 in ``findFlatDbNet``. The
 scan order destroyed load-free buffers with odb calls in the middle of the timing session,
-and one helper build of the same stage crashed the same way without any of our changes to
-the reset or the hierarchy. The buffers are now removed at the end of the stage, after the
+and a build of the same stage with only the sequence engine changed, without our changes to
+the reset or the hierarchy, crashed the same way. The buffers are now removed at the end of the stage, after the
 last timing command (2 removed in ``int3a``). No run since has crashed, which shows no
 more than that.
 
