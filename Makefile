@@ -7,10 +7,10 @@ SIGNOFF_CFG  := signoff/$(DESIGN).toml
 NUM_CORES    ?= 8
 
 # Core clock period in ps
-# The flow builds the 1.1 GHz grade at 909 ps. Sign-off judges that one
-# database twice: at the specification's 1000 ps (aulla_ftm) and at 909 ps
-# (aulla_ftm-1g1), each configuration pinning its own period in both modes.
-CORE_PERIOD  ?= 909
+# The specification's 1.0 GHz by default. CORE_PERIOD=909 builds the 1.1 GHz
+# grade, which sign-off then judges at both periods (aulla_ftm and
+# aulla_ftm-1g1), each configuration pinning its own period in both modes.
+CORE_PERIOD  ?= 1000
 
 export PROJECT_ROOT BUILD DESIGN NUM_CORES CORE_PERIOD
 

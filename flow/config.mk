@@ -23,7 +23,7 @@ export ASAP7_USE_VT    = LVT RVT SLVT
 # Synthesis
 export SYNTH_HDL_FRONTEND   = slang
 export SYNTH_HIERARCHICAL  = 0
-CORE_PERIOD ?= 909
+CORE_PERIOD ?= 1000
 export ABC_CLOCK_PERIOD_IN_PS = $(CORE_PERIOD)
 
 # The stock full-adder map and the generic ABC pass inside synth give slow

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Sign-off of the final database: the signoff command at both speeds, then the project's own checks and reports
+# Sign-off of the final database: the signoff command for each configuration, then the project's own checks and reports
 set -u
 cd "$(dirname "$0")/.."
 
@@ -29,7 +29,11 @@ step() {
 }
 
 python3 scripts/checkout_stamp.py | tee "$log_dir/checkout.txt"
-step design-grade make design-grade-check
+configs=${SIGNOFF_CONFIGS:-aulla_ftm}
+build_config=${BUILD_CONFIG:-aulla_ftm}
+grade=0
+case " $configs " in *" aulla_ftm-1g1 "*) grade=1 ;; esac
+[ "$grade" = 1 ] && step design-grade make design-grade-check
 
 # The sign-off command's verdicts
 # aulla_ftm judges the database at 1000 ps and aulla_ftm-1g1 at 909 ps, one
@@ -39,7 +43,7 @@ step design-grade make design-grade-check
 # the logs after the first run say that the checkout is clean apart from it.
 record=()
 [ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
-for config in ${SIGNOFF_CONFIGS:-aulla_ftm aulla_ftm-1g1}; do
+for config in $configs; do
     step "signoff-$config" signoff run "signoff/$config.toml" -j "${SIGNOFF_CORES:-8}" -D final="$final" \
         --out "build/signoff/$config" "${record[@]}"
     grep -E "^SIGNOFF " "$log_dir/signoff-$config.log" | tail -n 1
@@ -51,17 +55,29 @@ step scan-shift make scan-shift SCAN_DB="$final_db"
 step slvt-share make slvt-share SLVT_DB="$final_db"
 step utilization make utilization UTILIZATION_DB="$final_db"
 
-# Power of the workload at 1.1 and 1.0 GHz, and the IR map at 1.1 GHz with
-# the SRAM figures scaled by the clock ratio
-step power-table make power-table POWER_SOURCE="$final"
-step ir-map make ir-map IR_SOURCE="$final"
+# Power of the workload at both speeds, when both configurations ran
+[ "$grade" = 1 ] && step power-table make power-table POWER_SOURCE="$final"
 
-# Timing tables at both periods, each with the extraction of the run that
-# judged the database at that period. Only the SDC reads CORE_PERIOD here.
-step timing-tables-909 make timing-tables TIMING_SOURCE="$final" CORE_PERIOD=909 \
-    SIGNOFF_DIR="$PWD/build/signoff/aulla_ftm-1g1"
-step timing-tables-1000 make timing-tables TIMING_SOURCE="$final" CORE_PERIOD=1000 \
-    SIGNOFF_DIR="$PWD/build/signoff/aulla_ftm"
+# IR map at the build's clock, with the SRAM figures scaled by the clock
+# ratio, from the power table of the configuration at that clock
+case $build_config in
+    aulla_ftm-1g1) clock_ghz=1.1 ;;
+    *) clock_ghz=1.0 ;;
+esac
+step ir-map make ir-map IR_SOURCE="$final" IR_CLOCK_GHZ=$clock_ghz \
+    IR_SIGNOFF_DIR="$PWD/build/signoff/$build_config"
+
+# Timing tables at each configuration's period, with the extraction of the
+# run that judged the database at that period. Only the SDC reads
+# CORE_PERIOD here.
+for config in $configs; do
+    case $config in
+        aulla_ftm-1g1) period=909 ;;
+        *) period=1000 ;;
+    esac
+    step "timing-tables-$period" make timing-tables TIMING_SOURCE="$final" CORE_PERIOD=$period \
+        SIGNOFF_DIR="$PWD/build/signoff/$config"
+done
 
 step pictures make pictures PICTURE_SOURCE="$final"
 

@@ -78,7 +78,8 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "rst_n is asynchronous at the pin and reaches the core only through its two-stage synchronizer"
+gated_by = ["u_reset_sync.stage2", "u_reset_sync.hold"]
+reason = "rst_n is asynchronous at the pin and reaches the core only through its two-stage synchronizer, whose second stage is held low by the synchronizer's own hold count until the core has been in reset for 24 edges"
 
 [[crossing]]
 scheme = "other"

@@ -167,19 +167,77 @@ proc reset_buffer {block master name loads} {
 }
 
 # Synchronizer and bypass
+# The second stage also drives its own hold logic, so the bypass is told
+# apart as its load that test_mode reaches.
 set stage2 [reset_one_inst $block $reset_flop]
 set stage1 [reset_one_inst $block $reset_first]
+set test_net [[$block findBTerm test_mode] getNet]
+set test_loads {}
+set test_nets [list $test_net]
+while {[llength $test_nets] > 0} {
+    set net [lindex $test_nets 0]
+    set test_nets [lrange $test_nets 1 end]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend test_nets [[$inst findITerm Y] getNet]
+        } else {
+            lappend test_loads [$inst getName]
+        }
+    }
+}
 set bypass {}
 foreach iterm [[[reset_output $stage2] getNet] getITerms] {
-    if {![$iterm isOutputSignal] && ![reset_is_register [$iterm getInst]]} {
+    if {![$iterm isOutputSignal] && [lsearch -exact $test_loads [[$iterm getInst] getName]] >= 0} {
         lappend bypass [$iterm getInst]
     }
 }
 if {[llength $bypass] != 1} {
-    error "reset plan: [$stage2 getName] drives [llength $bypass] cells besides registers, not one bypass"
+    error "reset plan: [llength $bypass] loads of [$stage2 getName] are reached by test_mode, not one bypass"
 }
 set bypass [lindex $bypass 0]
 set reset_nets [reset_flatten $block [[reset_output $bypass] getNet]]
+
+# Hold count and its gates, which go with the synchronizer: the flops by
+# name, then each gate whose loads all go with it
+set reset_group {}
+foreach inst [$block getInsts] {
+    if {[string match u_reset_sync.* [$inst getName]] && [reset_is_register $inst]} {
+        lappend reset_group $inst
+    }
+}
+set added 1
+while {$added} {
+    set added 0
+    foreach member $reset_group {
+        foreach iterm [$member getITerms] {
+            if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver eq "NULL"} {
+                continue
+            }
+            set gate [$driver getInst]
+            if {[lsearch -exact $reset_group $gate] >= 0 || $gate eq $bypass || [reset_is_register $gate] || [[$gate getMaster] isBlock]} {
+                continue
+            }
+            set inside 1
+            foreach load [[$driver getNet] getITerms] {
+                if {![$load isOutputSignal] && [lsearch -exact $reset_group [$load getInst]] < 0} {
+                    set inside 0
+                }
+            }
+            if {$inside} {
+                lappend reset_group $gate
+                set added 1
+            }
+        }
+    }
+}
 
 # Loads of every net, and the centre of all of them
 set all_loads {}
@@ -208,7 +266,7 @@ if {[llength $all_loads] < 100} {
 }
 lassign [reset_centre $all_loads] centre_x centre_y
 lassign [$stage2 getLocation] old_x old_y
-foreach inst [list $stage1 $stage2 $bypass] {
+foreach inst [concat $reset_group [list $bypass]] {
     reset_place $block $inst $centre_x $centre_y
 }
 foreach net [lrange $reset_nets 1 end] {
@@ -255,4 +313,4 @@ foreach net $reset_nets {
         [$net getName] [llength [dict get $net_loads $net]] [join $levels " "]]
 }
 close $report
-puts "Reset plan: $count buffers on [llength $reset_nets] nets of [$stage2 getName]"
+puts "Reset plan: $count buffers on [llength $reset_nets] nets of [$stage2 getName], [llength $reset_group] cells of the synchronizer moved"
