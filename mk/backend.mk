@@ -1,6 +1,6 @@
 # Flow from clock tree to GDS, ECO round and hand-off views
 
-ROUTE_THREADS ?= 8
+ROUTE_THREADS ?= 12
 SIGNOFF_DIR   := $(PROJECT_ROOT)/$(BUILD)/signoff/$(DESIGN)
 
 # Each session reads the SDC of both modes under names of its own

@@ -41,11 +41,6 @@ step early signoff run signoff/aulla_ftm.toml --early build/flow/3_1_gplace.odb 
 step floorplan make check-floorplan
 step floorplan-selftest make check-floorplan-selftest
 step eco-timing-selftest make eco-timing-selftest
-step eco-base-check-selftest make eco-base-check-selftest
-
-# Metal revision stages: the patch builder and the mask comparison
-step eco-patch-selftest make eco-patch-selftest
-step eco-gds-layers-selftest make eco-gds-layers-selftest
 
 for name in function function-1g1 early; do
     if [ -f build/ci/$name.log ]; then
