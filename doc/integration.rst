@@ -188,18 +188,19 @@ Resets
 Reset              Domain  Behaviour at the pin                    Minimum pulse
 =================  ======  ======================================  ======================
 ``rst_n``, low     clk     asynchronous, two-stage synchronizer    two ``clk`` periods
-                           in the block                            (2 ns), see below
+                           in the block, core held in reset for    (2 ns)
+                           at least 24 cycles
 ``ahb_hresetn``,   hclk    sampled on ``hclk`` like an AHB input,  four ``hclk`` cycles
 low                        released synchronously                  (16 ns)
 =================  ======  ======================================  ======================
 
 The core is in reset from the second ``clk`` edge after the first edge that samples
 ``rst_n`` low, and it runs normally from the second edge after the first edge that
-samples it high. It then clears all memories in 256 cycles and sets STATUS.READY. The
-interface specification gives no minimum pulse for ``rst_n``. Since the synchronizer
-samples it at each rising edge of ``clk``, a pulse of two periods is always sampled low
-at least once, and the bench runs hold it low for 30 cycles or more. With
-``test_mode`` high the synchronizer is bypassed and the pin resets the core directly.
+samples it high, but not before it has been in reset for 24 cycles. It then clears all
+memories in 256 cycles and sets STATUS.READY. The interface specification gives the exact
+edges and the minimum pulse of two ``clk`` periods, which the synchronizer always samples
+low at least once. With ``test_mode`` high the synchronizer and its hold are bypassed and
+the pin resets the core directly.
 
 ``ahb_hresetn`` acts at the third ``hclk`` edge of a low pin, and a transfer whose
 address phase is at the first edge that samples it high is accepted. The core keeps
@@ -509,6 +510,4 @@ Estimates and what was not checked
 - Whether a router reaches each pin of the abstract from outside was not checked. The
   kit's LEFs have no antenna rules, so the abstract has none either.
 - The capture cycle of a scan test is not timed as a mode. The shift mode is.
-- The minimum pulse of ``rst_n`` is derived here, not stated in the interface
-  specification.
 - The chip's drop above the bump pads was not analysed here.

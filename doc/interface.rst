@@ -200,6 +200,15 @@ counter wraps at its width. Example: a valid record expecting 100 sees 103, then
 After 103 it holds expected 104 and losses 3, and after 101 reorders 1, with expected
 still 104.
 
+When the upstream slice is reset, its flows start again at sequence 0, and a record that
+is still valid counts the jump like any other. It counts ``g`` losses in one packet when
+``g`` is below 2^23, and otherwise a reorder for every packet until ``s`` reaches the old
+expected value (a record expecting 300 counts 300 false reorders, for sequences 0 to 299).
+Nothing in the record tells such a restart from a late packet. When the upstream slice is
+reset, software therefore writes zero to the four words of each record of the port, so
+that each flow starts again from its next packet. Counts taken between that reset and the
+clear are not meaningful.
+
 Delay buckets
 ~~~~~~~~~~~~~
 
@@ -226,8 +235,9 @@ Throughput
 
 Every path accepts a beat in every cycle. Each port's egress and ingress each sustain one
 update every two cycles, the rate of back-to-back two-beat packets on distinct or equal
-flows, and no update is lost or delayed beyond the packet. At line rate a packet comes no
-faster than one every three cycles.
+flows, and no update is lost. A counted packet's updates take effect at most eight cycles
+after the edge that samples its last beat, so a register read whose address phase comes
+later returns them. At line rate a packet comes no faster than one every three cycles.
 
 Registers
 ---------
@@ -270,7 +280,9 @@ Bit    Name            Meaning
 =====  ==============  ==================================================================
 
 ID and STATUS are answered on the ``hclk`` side without waiting for the core, and give
-ERROR only for a wrong size or an unaligned address. TIME_HI reads 0 after a core reset
+ERROR only for a wrong size or an unaligned address. TIME_LO returns ``time_in`` as
+sampled at one ``clk`` edge between the address phase and the completion of the read, and
+TIME_HI then holds bits 63:32 of the same sample. TIME_HI reads 0 after a core reset
 until TIME_LO is read.
 
 CONTROL
@@ -306,8 +318,9 @@ record at once. A read of word 1, 2 or 3 of the same record then returns the cap
 word, so that software can assemble a 48-bit delay sum or the other fields from one
 instant. The capture belongs to one record of one port. A read of word 1, 2 or 3 of any
 other record reads the memory, returns that word and captures its record. Any register
-write to a record window drops the capture, so a read after it comes from the memory.
-Sequence and bucket reads always come from the memory.
+write to a record window drops the capture, so a read after it comes from the memory. A
+record write that ends with ERROR may drop the capture or leave it. A core reset drops the
+capture. Sequence and bucket reads always come from the memory.
 
 A memory access waits for a free read slot of its bank. At line rate it waits at most five
 cycles of ``clk`` from reaching its bank to its read slot, so an AHB transfer to a memory
@@ -322,27 +335,46 @@ Core reset
 ~~~~~~~~~~
 
 ``rst_n`` passes through a two-stage synchronizer on ``clk``. Let E0 be the first edge at
-which ``rst_n`` is sampled low. The core's registers take their reset values at edge E2
-and every later edge while the reset lasts. Let R0 be the first edge at which ``rst_n`` is
-sampled high again. Edge R2 is the first edge of normal operation. With ``test_mode`` high
-the synchronizer is bypassed and the core is in reset at every edge at which ``rst_n`` is
-sampled low.
+which ``rst_n`` is sampled low, and E1 and E2 the two edges after it. The core's registers
+take their reset values at edge E2 and every later edge while the reset lasts. Let R0 be
+the first edge at which ``rst_n`` is sampled high again. The core is in reset at every
+edge from E2 up to the later of R1 and E2 + 23. R2, the first edge of normal operation, is
+the later of the second edge after R0 and E2 + 24, and R1 is the edge before R2. A fall of
+``rst_n`` while the core is still in reset does not restart the count. For example, a
+pulse sampled low at E0 alone holds the core in reset from E2 to E2 + 23, with R2 at
+E2 + 24, while a pulse sampled low at 40 edges (E0 to E0 + 39) gives R0 = E0 + 40 and
+R2 = E0 + 42.
+
+The reset is held this long because the ``hclk`` side learns of a core reset only through
+its own synchronizer, and a transfer that it launched unaware of a short reset must still
+find the core in reset. ``rst_n`` must stay low for at least two ``clk`` periods (2 ns),
+and every sampled pulse holds the core in reset for at least 24 cycles. With
+``test_mode`` high the synchronizer and its hold are bypassed, and the core is in reset at
+every edge at which ``rst_n`` is sampled low.
 
 While the core is in reset:
 
 * no input beat is accepted, and ``tvalid`` of every output is low, except for one closing
-  beat: an output that was inside a packet at E2 sends, after E2, one beat with ``tlast``
-  high, ``tuser[0]`` (bad frame) high, ``tuser[15:1]`` zero, ``tdata`` zero and ``tkeep``
-  all ones;
+  beat: an output that was inside a packet at E2 sends, right after E2 (sampled at E3),
+  one beat with ``tlast`` high, ``tuser[0]`` (bad frame) high, ``tuser[15:1]`` zero,
+  ``tdata`` zero and ``tkeep`` all ones;
 * no record, bucket or sequence number changes;
 * register accesses to CONTROL, TIME and the memory windows end with ERROR; ID and STATUS
   answer normally;
 * a bridge transfer that was in flight when the reset began ends with ERROR, and what it
-  wrote is lost with the reset.
+  wrote is lost with the reset. A transfer that the core had performed before E1 ends
+  with OKAY, and the reset then undoes what it wrote.
 
 After the reset each stream input discards beats up to and including the first beat with
 ``tlast``, so a packet cut by the reset never joins the next one. CONTROL returns to its
 reset value.
+
+STATUS.CORE_RESET is the ``hclk`` side's two-stage synchronized copy of the core reset. It
+shows the reset from the second or third ``hclk`` edge after E1, and shows its end from
+the second or third ``hclk`` edge after R1. The ``hclk`` side sees the core's reset only
+through this copy, so after R2 CONTROL, TIME and memory accesses still end with ERROR up
+to the edge at which CORE_RESET shows the end, including one whose address phase is at
+that edge. Once CORE_RESET reads 0 they are served.
 
 Clear sweep
 ~~~~~~~~~~~
@@ -352,6 +384,11 @@ valid bit, every counter and every sequence number. The sweep takes 256 cycles a
 STATUS.READY is set when it ends. During the sweep, beats pass with zero tags (see Egress),
 no update is made, CONTROL, ID and TIME answer normally, and accesses to the memory
 windows end with ERROR.
+
+The ports see the sweep at edges R2 to R2 + 254. A packet whose first beat is sampled
+there gets a zero tag on egress and is not counted on ingress. Whether a memory access
+falls in the sweep is decided when its request reaches the core, one ``hclk`` cycle and
+three or four ``clk`` cycles after its address phase.
 
 Fabric reset
 ~~~~~~~~~~~~
@@ -365,11 +402,13 @@ pin is sampled high, and a transfer whose address phase is at that edge is accep
 reset ``ahb_hreadyout`` is high and ``ahb_hresp`` is low.
 
 The core keeps running during a fabric reset. A transfer that was in flight is abandoned.
-A read has no effect. A write keeps its address, and may take place or not. If its data
+A read has no effect beyond the record capture or the TIME_HI capture, which it may take.
+A write keeps its address, and may take place or not. If its data
 phase was still open when the pin fell, it carries whatever ``ahb_hwdata`` held in the
-cycle in which it was sent to the core. A transfer after the reset
-waits until the abandoned one has finished on the core side and then completes normally.
-After a reset of either side alone, the bridge handshake is idle on both sides.
+cycle in which it was sent to the core. A transfer to the core after the reset waits
+until the abandoned one has finished on the core side and then completes normally. ID and
+STATUS do not wait. After a reset of either side alone, the bridge handshake is idle on
+both sides.
 
 Overlapping resets
 ~~~~~~~~~~~~~~~~~~
@@ -387,8 +426,8 @@ Test
 ----
 
 With ``scan_en`` high every clock gate is open and the chains shift at up to 100 MHz on
-both clocks. ``test_mode`` high bypasses the core reset synchronizer, and the fabric reset
-keeps its synchronized assertion. Both are held low in operation.
+both clocks. ``test_mode`` high bypasses the core reset synchronizer and its hold, and the
+fabric reset keeps its synchronized assertion. Both are held low in operation.
 
 Revision history
 ----------------
@@ -411,4 +450,10 @@ Release  ID               Change
                           with a departure time after its arrival added about 2^40 to its
                           flow's delay sum and counted in bucket 63. The revision field is
                           ``0x02``. Release 1.3.1 is a metal revision of release 1.3.
+1.3.2    ``0x4654_4D02``  The core stays in reset for at least 24 ``clk`` cycles, and the
+                          minimum ``rst_n`` pulse is two ``clk`` periods (see Core reset).
+                          Release 1.3.1 performed a register transfer that was in flight
+                          at a reset of up to four cycles, and ended it with OKAY. The text
+                          now also gives the sweep window at the ports, upstream resets and
+                          the edges of register accesses around each reset.
 =======  ===============  ==================================================================

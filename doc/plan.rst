@@ -38,7 +38,7 @@ Module                     Function
 ``ftm_sram_256x32``        Wrapper of ``fakeram7_256x32``
 ``ftm_clock_gate``         Wrapper of the ASAP7 integrated clock gate with test enable
 ``ftm_sync``               Two-stage synchronizer
-``ftm_reset_sync``         Two-stage reset synchronizer with test-mode bypass
+``ftm_reset_sync``         Two-stage reset synchronizer, 24-cycle hold, test bypass
 =========================  ===========================================================
 
 Data flow
@@ -148,7 +148,7 @@ exact totals reads the records more often than that.
 Delay buckets
 ~~~~~~~~~~~~~
 
-Each of the 32 groups of 16 flows has 64 buckets of 32 bits in four 128-bit words. The
+Each of the 32 groups of 16 flows has 64 buckets of 32 bits in sixteen 128-bit words. The
 bucket of a delay is exact for the first eight values and then has four buckets an
 octave, which covers 16 octaves. ``BUCKET_SHIFT`` moves the whole range, so the same
 histogram serves links from tens of nanoseconds to milliseconds. The bucket word of group
@@ -199,8 +199,11 @@ Core reset
 ``rst_n`` reaches the core through a two-stage synchronizer, and every core register that
 has a reset has a synchronous one, because no ASAP7 scan flop has an asynchronous reset.
 The core is therefore in reset two edges after ``rst_n`` is first sampled low, and leaves
-it two edges after ``rst_n`` is first sampled high. With ``test_mode`` high the
-synchronizer is bypassed.
+it two edges after ``rst_n`` is first sampled high, but not before it has been in reset at
+24 edges. A count in the synchronizer holds its second stage low that long, because the
+``hclk`` side learns of a short reset only through its own synchronizer, and a transfer
+that it launched before then must still find the core in reset. With ``test_mode`` high
+the synchronizer and its hold are bypassed.
 
 Fabric reset and the bridge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
