@@ -9,7 +9,7 @@ its spare cells, release 1.3.1 in metal) was reviewed once against the requireme
 project as released in 1.2 and the sign-off command's help, which added E1 to E5. The plan
 for the 1.1 GHz grade (release 1.4) was reviewed once against the requirements, the
 speed-grade trial, the sign-off configurations and SDCs and the command's help, which added
-G1 to G5. Each row
+G1 to G5. A short core reset found after release 1.3.1 is C1. Each row
 gives the failing case as it was worked through, its severity, the fix that the plan
 and the specification now carry, and the bench run or sign-off check that covers it.
 Bench runs are named by their plusargs (``test=NAME``), and the other runs have their
@@ -267,6 +267,19 @@ records in ``runs/``.
        at its end (``slew_fix.tcl``).
      - Tree stage slew report: 0 misses in ``int3a`` (``runs/grade_1.rst``). Open:
        sign-off's electrical check after a route.
+   * - C1
+     - Release 1.3.1 held the core in reset only for as many ``clk`` cycles as the
+       synchronizer sampled ``rst_n`` low. A CONTROL write whose address phase came just
+       before a three-cycle pulse was launched by the ``hclk`` side, which had not yet
+       seen the reset, reached the bridge after R2 and ended with OKAY, and CONTROL kept
+       the written value.
+     - high
+     - The synchronizer holds the core in reset for at least 24 cycles from E2, which
+       covers the ``hclk`` side's worst case of 17 at 250 MHz. The interface
+       specification gives the edges and a minimum pulse of 2 ns.
+     - ``test=reset_offsets``: pulses of two to eight cycles at 26 offsets around a CONTROL
+       write, a CONTROL read and a TIME_LO read, 207 escapes before the fix and none
+       after
 
 
 Budget notes that held
