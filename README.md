@@ -193,30 +193,31 @@ model` also needs Debian's `rumur`.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The test command: installs what CI needs, then `make ci` |
-| `make ci` | Model tests, the own equivalence check and its selftest, sign-off function checks with mutants at 1.0 GHz and bench at 909 ps, flow to global placement, early sign-off, floorplan checks, the selftests of the ECO round's decision, the base's digest check, the patch builder and the mask comparison |
+| `make ci` | Model tests, the own equivalence check and its selftest, sign-off function checks with mutants at 1.0 GHz and the bench at 909 ps, flow to global placement, early sign-off, floorplan checks and the selftest of the ECO round's decision |
 | `make bench` | All bench runs with Verilator |
 | `make bench-stages5` | The R1 run at `STAGES` 5 |
 | `make model` | The two Murphi models |
 | `make place` | Synthesis, floorplan, scan, power grid and placement |
-| `make signoff` | Every stage to GDS with the ECO round (up to `ECO_ROUNDS`, 3, while the flow's own timing shows a miss), then `signoff` with `aulla_ftm` (1.0 GHz) and `aulla_ftm-1g1` (909 ps), and the project's own checks and reports |
+| `make signoff` | Every stage to GDS with the ECO round (up to `ECO_ROUNDS`, 3, while the flow's own timing shows a miss), then `signoff` with `aulla_ftm` (1.0 GHz), with `aulla_ftm-1g1` (909 ps) as well when `CORE_PERIOD` is 909, and the project's own checks and reports |
 | `make rtl-equiv`, `make rtl-equiv-selftest` | Own formal check of the modules changed for the grade against `0a0f851`, and its failure on two changed copies |
 | `make design-grade`, `make design-grade-check` | Writes and checks `design-1g1.json`, design.json with clk at 909 ps |
-| `make power-table` | Workload power of both configurations, with the clock power and sign-off's `ir` figures |
+| `make power-table` | Workload power of both configurations, with the clock power and sign-off's `ir` figures (a grade build only) |
 | `make eco-timing-selftest` | Shows the ECO round's decision script asking for another round on a miss and failing on a garbled or partial slack table |
-| `make eco-signoff`, `make eco-release-bars` | A metal revision on the base's `6_eco` and scan chain report in `build/flow` (checked against `eco/base.sha256` first): patch from spares, metal route, sign-off with `signoff/aulla_ftm-eco.toml`, own checks, layer comparison and views (`eco-patch`, `eco-layout`, `eco-gds-layers`, `eco-views`). On main `eco/` holds no patch, so they stop at `eco-source`; release 1.3.1 is built from its own checkout |
+| `make eco-signoff`, `make eco-release-bars` | Metal revision stages, outside the build and CI: on a base's `6_eco` and scan chain report in `build/flow` (checked against `eco/base.sha256` first), patch from spares, metal route, sign-off with `signoff/aulla_ftm-eco.toml`, own checks, layer comparison and views (`eco-patch`, `eco-layout`, `eco-gds-layers`, `eco-views`). They run at `b0e79dc`, which builds release 1.3.1 from release 1.3's files; on main `eco/` holds no patch and `eco/base.sha256` still names release 1.3's files |
 | `make eco-base-check` | Checks the base's files in `build/flow` against `eco/base.sha256` and names a missing, changed or unlisted one |
 | `make pictures` | Layout picture, floorplan picture and routing congestion map of `PICTURE_SOURCE` (default `6_final`) |
 | `make views` | Hand-off views of the final database into `build/views`, after sign-off has judged it |
 | `make views-check` | Reads the abstract and each timing model back and times a path through them |
 | `make timing-tables` | Hand-off timing tables of `TIMING_SOURCE` in both modes at SS, TT and FF, from sign-off's extraction |
 | `make ir-map` | IR map and worst-instance tables of `IR_SOURCE` at 1.25 times the workload's power, from sign-off's power table |
-| `make release-bars` | `signoff run --release` of both configurations on the database that the last `make signoff` judged, into `build/release_bars` |
+| `make release-bars` | `signoff run --release` of each configuration on the database that the last `make signoff` judged, into `build/release_bars` |
 | `make path-classes` | Setup endpoints of `PATHS_SOURCE` (default `3_place`; `4_cts` with propagated clocks) by path class at SS on placement estimates: failing, within 10% of the core period, the worst path of each class, and the same after an in-memory SLVT swap, as an estimate |
 | `make tree-table` | Table of the clock tree of `TREE_SOURCE` (default `4_1_cts_tree`, the tree before hold repair): sinks by class, cells by level, added cells and their reasons |
 
-`CORE_PERIOD` (ps, default 909, the 1.1 GHz grade) sets the core clock of both SDCs and of
-synthesis. `make place CORE_PERIOD=1000` in a build folder of its own builds for 1.0 GHz
-alone. Each sign-off configuration pins its own period whatever the build used.
+`CORE_PERIOD` (ps, default 1000) sets the core clock of both SDCs and of synthesis.
+`CORE_PERIOD=909`, in a build folder of its own, builds the 1.1 GHz grade, which `make
+signoff` then judges with both configurations. Each sign-off configuration pins its own
+period whatever the build used.
 
 Tools: besides those above, `make views` and `make timing-tables` need sign-off's own
 extraction of the database, so they run after `signoff`. `make signoff` runs them last.
