@@ -62,7 +62,7 @@ pdn: scan
 
 gplace: pdn
 	$(STAGE) --name gplace --inputs $(FLOW_DIR)/2_3_pdn.odb flow/config.mk $(SDC) \
-	        flow/scripts/global_place.tcl flow/scripts/reset_plan.tcl flow/scripts/clock_port.tcl \
+	        flow/scripts/global_place.tcl flow/scripts/reset_plan.tcl flow/scripts/tie_split.tcl flow/scripts/clock_port.tcl \
 	        flow/scripts/spares.tcl \
 	    --outputs $(FLOW_DIR)/3_1_gplace.odb -- \
 	    $(call openroad_run,global_place,$(PLACE_THREADS),3_1_gplace)

@@ -206,6 +206,9 @@ foreach chain [lsort -integer [dict keys $chains]] {
 }
 close $report
 
+# A tie cell beside each macro that the shared tie-low net reaches
+source $::env(PROJECT_ROOT)/flow/scripts/tie_split.tcl
+
 # Spare cells, placed among the logic
 source $::env(PROJECT_ROOT)/flow/scripts/spares.tcl
 
