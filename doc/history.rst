@@ -46,6 +46,90 @@ target that release 1.2 met. Its figures against release 1.2 are in ``runs/signo
 Release 1.3.1 changes its wiring only. Its first sign-off is ``runs/signoff_16.rst``, and
 the rebuild from a clean checkout is ``runs/signoff_18.rst``.
 
+Release 1.3.1 against the specification's targets (run ``signoff_18`` unless a row says
+otherwise):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 40 15
+
+   * - Target
+     - Specification
+     - Release 1.3.1
+     - Run
+   * - Core clock at SS, 0.63 V, 100 C, 5% OCV
+     - 1.0 GHz
+     - met, +12.8 ps worst setup slack
+     - ``signoff_18``
+   * - Hold at every corner
+     - met
+     - met: +8.0 ps at SS, +6.1 ps at TT, +2.1 ps at FF
+     - ``signoff_18``
+   * - Patched paths (ID bits 0 and 1, ``encode_valid`` of each port)
+     - met
+     - +285.0 ps setup at SS, +10.3 ps hold at FF
+     - ``signoff_18`` (``6_eco_patched_paths.txt``)
+   * - Fabric clock
+     - 250 MHz
+     - met
+     - ``signoff_18``
+   * - Scan shift
+     - 100 MHz
+     - met at every corner, 16 chains shift correctly
+     - ``signoff_18``, ``make scan-shift``
+   * - ``clk`` mean arrival at SS
+     - at most 350 ps
+     - 329.2 ps
+     - ``signoff_18``
+   * - Port registers against the mean clock arrival
+     - within 50 ps
+     - 26.7 ps at SS
+     - ``signoff_18``
+   * - Clock-pin slew
+     - at most 60 ps
+     - 44.6 ps at TT
+     - ``signoff_18``
+   * - Signal slew
+     - at most 0.32 ns
+     - 290.8 ps worst at SS
+     - ``signoff_18``
+   * - Sustained updates per path
+     - 1 every 2 cycles
+     - 2.000 cycles per update
+     - ``signoff_18`` (bench ``test=workload``)
+   * - Hold cells
+     - at most 4,000
+     - 3,897
+     - ``signoff_15`` (the revision adds none)
+   * - Standard-cell power at the workload
+     - below 21.3 mW
+     - 21.18 mW
+     - ``signoff_18``
+   * - Static IR drop per rail
+     - at most 3% at 1.25 x peak
+     - 1.90 / 1.93% (VDD / VSS) at 1.25 times the specification's load (``make ir-map``, an estimate); 1.63 / 1.76% in sign-off's ``ir`` check
+     - ``signoff_15``, ``signoff_18``
+   * - SLVT share
+     - at most 25% of instances
+     - 4.8% of standard cells
+     - ``signoff_18``, ``make slvt-share``
+   * - Spare cells
+     - about 2%
+     - 952 (2.0%), 4 in use after the revision
+     - ``signoff_15``, ``signoff_18``
+   * - Masks changed by the revision
+     - metal only
+     - M1 to M6 and V1 to V5 (11 of 43 GDS layers)
+     - ``signoff_18``, ``make eco-gds-layers``
+   * - Outline
+     - 157.788 x 251.370 um
+     - met
+     - ``signoff_18``
+   * - DRC, LVS
+     - clean
+     - clean (LVS traces pins, the kit has no device deck)
+     - ``signoff_18``
+
 Release 1.2
 -----------
 

@@ -8,86 +8,40 @@ delay, and per-group delay histograms, in twelve SRAM macros. A 576-bit bus of t
 neighbouring slice crosses it through two register stages, and a 32-bit AHB-Lite port on
 its own clock configures it and reads the counters. It is built flat in ASAP7 at 1.0 GHz.
 
-<img src="runs/signoff_15_floorplan.png" width="180" alt="Placed cells and macros of release 1.3: two rows of six SRAMs, the stream band between them, and the pass-through stages in thin bands along the south and north edges">
+<img src="runs/signoff_19_floorplan.png" width="180" alt="Placed cells and macros of release 1.3.2: two rows of six SRAMs, the stream band between them, and the pass-through stages in thin bands along the south and north edges">
 
-The picture shows the cells and macros of release 1.3's routed design (run `signoff_15`),
+The picture shows the cells and macros of release 1.3.2's routed design (run `signoff_19`),
 without wires (south at the bottom). The two bank rows of six SRAMs face each other across
 the stream band, and the pass-through stages sit in thin bands along the south and north
-edges. Release 1.3.1 changes only wires of that layout. The routed picture and the
-congestion map are `runs/signoff_15.png` and `runs/signoff_15_congestion.png`.
+edges. The routed picture and the congestion map are `runs/signoff_19.png` and
+`runs/signoff_19_congestion.png`.
 
 ## Current state
 
-The current release is 1.3.1, a metal revision of release 1.3. Ingress no longer counts a
-packet whose delay is 2^39 ns or more, and ID reads `0x4654_4D02` (interface
-specification, section Revision history). It is signed off by run `signoff_18`:
-`make eco-signoff SIGNOFF_RECORD=1` and `make eco-release-bars` in a clean checkout of
-commit `b0e79dc`, from release 1.3's `6_eco` files checked against `eco/base.sha256`
-(`runs/signoff_18.rst`). Release 1.3 itself is commit `cb831dc`, signed off by run
-`signoff_15`, and rebuilt from an empty build folder by run `signoff_17` with equal
-digests (`runs/signoff_17.rst`).
+The current release is 1.3.2, a new base with release 1.3.1's ports, registers and ID
+(`0x4654_4D02`). The core now stays in reset for at least 24 `clk` cycles, so that a
+register transfer which the AHB side launched before it saw a short core reset still ends
+with ERROR, and the minimum `rst_n` pulse is two `clk` periods (interface specification,
+sections Core reset and Revision history). It is signed off by run `signoff_19`: `make
+signoff SIGNOFF_RECORD=1` and `make release-bars` in a clean checkout of commit `@@COMMIT@@`
+(`runs/signoff_19.rst`).
 
-| Target | Specification | Release 1.3.1 | Run |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | met, +12.8 ps worst setup slack | `signoff_18` |
-| Hold at every corner | met | met: +8.0 ps at SS, +6.1 ps at TT, +2.1 ps at FF | `signoff_18` |
-| Patched paths (ID bits 0 and 1, `encode_valid` of each port) | met | +285.0 ps setup at SS, +10.3 ps hold at FF | `signoff_18` (`6_eco_patched_paths.txt`) |
-| Fabric clock | 250 MHz | met | `signoff_18` |
-| Scan shift | 100 MHz | met at every corner, 16 chains shift correctly | `signoff_18`, `make scan-shift` |
-| `clk` mean arrival at SS | at most 350 ps | 329.2 ps | `signoff_18` |
-| Port registers against the mean clock arrival | within 50 ps | 26.7 ps at SS | `signoff_18` |
-| Clock-pin slew | at most 60 ps | 44.6 ps at TT | `signoff_18` |
-| Signal slew | at most 0.32 ns | 290.8 ps worst at SS | `signoff_18` |
-| Sustained updates per path | 1 every 2 cycles | 2.000 cycles per update | `signoff_18` (bench `test=workload`) |
-| Hold cells | at most 4,000 | 3,897 | `signoff_15` (the revision adds none) |
-| Standard-cell power at the workload | below 21.3 mW | 21.18 mW | `signoff_18` |
-| Static IR drop per rail | at most 3% at 1.25 x peak | 1.90 / 1.93% (VDD / VSS) at 1.25 times the specification's load (`make ir-map`, an estimate); 1.63 / 1.76% in sign-off's `ir` check | `signoff_15`, `signoff_18` |
-| SLVT share | at most 25% of instances | 4.8% of standard cells | `signoff_18`, `make slvt-share` |
-| Spare cells | about 2% | 952 (2.0%), 4 in use after the revision | `signoff_15`, `signoff_18` |
-| Masks changed by the revision | metal only | M1 to M6 and V1 to V5 (11 of 43 GDS layers) | `signoff_18`, `make eco-gds-layers` |
-| Outline | 157.788 x 251.370 um | met | `signoff_18` |
-| DRC, LVS | clean | clean (LVS traces pins, the kit has no device deck) | `signoff_18` |
-
-Main's head builds the 1.1 GHz grade that is to become release 1.4, with release 1.3.1's
-function and ID. `CORE_PERIOD` defaults to 909 ps, and `make signoff` is to judge the one
-database twice, by `signoff/aulla_ftm.toml` at 1.0 GHz and by `signoff/aulla_ftm-1g1.toml`
-at 909 ps. The grade has been built to the tree stage only, and it misses the tree-stage
-gate in one class (`runs/grade_1.rst`, run `int3a` of commit `0f1b8a7`):
-
-| Class at the tree stage, SS, 909 ps | Gate | Trial `speed_2` | `int3a` |
-|---|---|---|---|
-| Record loop | +20 ps | +10.7 ps | +45.1 ps |
-| Bucket engine | +20 ps | +11.8 ps | +163.4 ps |
-| Sequence engine | +20 ps | +27.0 ps | +112.4 ps |
-| Egress | +20 ps | +17.8 ps | +110.0 ps |
-| Core reset | +20 ps | +12.0 ps | +105.6 ps |
-| Pass-through | +20 ps | +28.4 ps | -10.4 ps (11 endpoints) |
-| Every other class | +20 ps | +60.0 ps or more | +79.7 ps or more |
-| Hold at FF, func / shift | met | +4.6 / +5.9 ps | +4.8 / +5.3 ps |
-| Hold cells | | 2,928 | 3,097 |
-| Signal slew misses | none | 6 | 0 |
-| SLVT share | at most 25% | 4.7% | 6.8% |
-
-The changes are the forwarding select as eight copies per engine clocked from the net of
-the result gate, the loop increments and the delay-sum adder mapped as blocks of their own,
-the core reset synchronizer at the centre of its loads with a planned buffer tree, an SLVT
-swap on near-critical paths and a late design-rule repair. The own formal check (`make
-rtl-equiv`) proves the changed modules equal to `0a0f851`'s, sign-off's `equiv` passed on
-a tree-stage database, and the locked bench, coverage and mutants pass in CI. Nothing of
-the grade has been routed or signed off.
+@@TABLE@@
 
 ## Releases
 
 | Release | Commit | Signed off | Runs |
 |---|---|---|---|
+| 1.3.2 | `bb45b4d`, records in later commits | @@SIGNED@@ | `signoff_19`: `make signoff SIGNOFF_RECORD=1` and `make release-bars` in a clean checkout from an empty build folder (`runs/signoff_19.rst`) |
 | 1.3.1 | `b0e79dc` | yes: `SIGNOFF PASS aulla_ftm-eco`, and `signoff run --release` passed | `signoff_18`: `make eco-signoff SIGNOFF_RECORD=1` with views and `make eco-release-bars` in a clean checkout, on release 1.3's files of `signoff_17` (`runs/signoff_18.rst`); first signed off by `signoff_16` at `f5266fa` |
 | 1.3 | `cb831dc` | yes: `SIGNOFF PASS`, and `signoff run --release` passed | `signoff_15` (`runs/signoff_15.rst`); rebuilt by `make signoff` from an empty build folder in `signoff_17`, with equal digests (`runs/signoff_17.rst`) |
 | 1.2 | `0691bd2`, records in `70494f3` | yes; superseded | `signoff_9`, `signoff_10` |
 | 1.1 | `21e8c31` | yes; superseded | `signoff_8` |
 | 1.0 | `0655b32` | no: hold and slew stood open | `signoff_4` |
 
-Release 1.3 is built by `make signoff SIGNOFF_RECORD=1` and then `make release-bars` in a
-checkout of `cb831dc` from an empty build folder. Release 1.3.1 is built in a checkout of
+Release 1.3.2 is built by `make signoff SIGNOFF_RECORD=1` and then `make release-bars` in a
+checkout of `bb45b4d` from an empty build folder, and release 1.3 the same way from
+`cb831dc`. Release 1.3.1 is built in a checkout of
 `b0e79dc` whose `build/flow` holds release 1.3's `6_eco` files (`.odb`, `.gds`, `.v`, `.def`,
 `.spef`, `.sdc`) and `reports/scan_chains.txt`, all checked against `eco/base.sha256`, by
 `make eco-signoff SIGNOFF_RECORD=1` and then `make eco-release-bars`. The figures of the
@@ -96,13 +50,39 @@ earlier releases, and how to rebuild them, are in `doc/history.rst`.
 ## What is closed and what is open
 
 Closed:
+- Short core reset (release 1.3.2): release 1.3.1 held the core in reset only for as many
+  `clk` cycles as its synchronizer sampled `rst_n` low, so a register transfer that the AHB
+  side launched before it saw a short reset could reach the bridge after the reset and end
+  with OKAY. The synchronizer's second stage now stays low for at least 24 edges from E2,
+  against a worst case of 17 edges at 250 MHz, and the interface specification gives the
+  edges, STATUS.CORE_RESET's edges and the minimum pulse of 2 ns; the integration notes
+  follow it. The bench's `reset_offsets` run ends with 546 short resets (two to eight
+  cycles, 26 offsets around a CONTROL write, a CONTROL read and a TIME_LO read, hclk moved
+  a quarter cycle each case): release 1.3.1's synchronizer fails it with 207 escapes, and
+  the held reset passes. The run also checks the end of CORE_RESET and of the clear sweep
+  against the modelled edges, which kills sign-off's mutant of the hold count (a bit
+  stuck in its clear). The spare cells hold no flip-flops, so the change is laid out as a
+  new base (run `signoff_19`). Review row C1.
+- Interface specification and plan gaps: the sweep window at the ports, bucket words,
+  abandoned reads, upstream resets, the closing beat's edge, transfers that the core
+  performed before E1, accesses just after a core reset, the end of the sweep for memory
+  accesses, the record capture on a core reset and on refused writes, the latency of
+  updates, ID and STATUS after a fabric reset, and TIME_LO's sample. Two items are written
+  as the RTL behaves: an abandoned read can also take the TIME_HI capture, and a transfer
+  performed at E1 ends with ERROR (one performed before E1 ends with OKAY).
+- Tie cells of the macros: synthesis left one tie-low net for the whole design, and after
+  the scan stitch it held the unused data inputs of the four sequence banks, 90 um apart.
+  Routed, it read 346 to 485 ps of slew at SS (trial run `rel1`), beyond the ECO round's
+  slew mend. Global placement now gives each of those macros a tie cell beside its pins.
+- The metal revision stages (`make eco-signoff` and the rest) stay in the tree, outside
+  the build and CI, and run at `b0e79dc`, which builds release 1.3.1.
 - Release 1.3.1 from a clean checkout (issue of the fold, part 1): `eco/base.sha256` names
   every file that the revision reads from the base, the `6_eco` `.odb`, `.gds`, `.v`,
   `.def`, `.spef` and `.sdc` and the scan chain report, and `make eco-signoff` checks them
   first. It stopped once in the release run's checkout, before the report was copied in
   (`eco-base-check: FAIL, .../build/flow/reports/scan_chains.txt is missing`), and `make
-  eco-base-check-selftest` in CI shows it stop on a missing report, a changed netlist and
-  an unlisted file. Run `signoff_18` then signed off release 1.3.1 in a clean checkout of
+  eco-base-check-selftest` shows it stop on a missing report, a changed netlist and an
+  unlisted file. Run `signoff_18` then signed off release 1.3.1 in a clean checkout of
   `b0e79dc` with status 0, its views and their read-back made inside the run
   (`runs/signoff_18.rst`). Each of its logs names the commit and says that the checkout
   was clean, and `make timing-tables` now states the same in its report.
@@ -115,8 +95,7 @@ Closed:
   tests, bench with its `delay_limit` run, case generator and `counters.hex` carry release
   1.3.1's content, and ID reads `0x4654_4D02`. Against release 1.3 with the revision's
   patches applied they differ only in paths and in the bench fix (`runs/fold_diff.rst`).
-  Main's make applies no patch, and the metal-revision stages stay with their selftests in
-  CI. Sign-off's lock, design, bench, coverage and mutants pass on the folded sources (30 of
+  Main's make applies no patch. Sign-off's lock, design, bench, coverage and mutants pass on the folded sources (30 of
   30 mutants, control 20 of 20, coverage 100%); no drawn mutant lies on the two changed
   lines, and six mutants made by hand on them each failed two to ten bench runs.
 - Bench targets under Verilator 5.046: `reset_offsets`, `r7` and `ahb` built their target
@@ -127,7 +106,6 @@ Closed:
 - Review table: the five findings of the metal-only revision's review (E1 to E5) with their
   cases, fixes and covering runs (`doc/design_review.rst`).
 - The grade's set-up and design work (release 1.4, parts 1 and 2, not its release run):
-  the bench and `counters.hex` are back in the lock as main left them at `0a0f851`;
   `signoff/aulla_ftm-1g1.toml` with `design-1g1.json` (clk at 0.909 ns, written and checked
   by `scripts/design_grade.py`) passes `signoff validate` and `--only lock,design,bench` in
   CI; the body shared by both configurations is `signoff/aulla_ftm.common.toml`, so they
@@ -144,19 +122,29 @@ Closed:
   route) is closed as `doc/history.rst` and the run records describe it.
 
 Open (none of them is a sign-off item of a release):
-- Release 1.4 (the 1.1 GHz grade) is not built past the tree stage. Its pass-through class
-  misses the +20 ps gate at -10.4 ps, where two RVT hold cells on each `pass_in` input
-  take about 270 ps at SS (`runs/grade_1.rst`), the second driving the long wire to the
-  input buffer. One delay cell per input sized to its FF need (run `int3b`) read -18.3 ps
-  and is not adopted. After three integrated attempts the grade is pending, and `make
-  place CORE_PERIOD=1000` still builds the 1.0 GHz part. The release run (`make signoff
-  SIGNOFF_RECORD=1` and `make release-bars` for both configurations), its views, tables,
-  IR maps, power at both speeds, integration notes and the digests of its base in
-  `eco/base.sha256` all wait for the gate.
-- The sign-off plumbing of the two configurations (`scripts/signoff_all.sh`, `make
-  power-table`, the scaled IR map, timing tables at both periods) has been run only on
-  small inputs and stubs, and the power table's figure names come from the command's help,
-  not from a real report.
+- The 1.1 GHz grade (planned as release 1.4) is not built past the tree stage, and its
+  issue ended without a release. `CORE_PERIOD=909` builds it, with sign-off by both
+  configurations. Its pass-through class misses the +20 ps gate at -10.4 ps, where two RVT
+  hold cells on each `pass_in` input take about 270 ps at SS (`runs/grade_1.rst`), the
+  second driving the long wire to the input buffer. One delay cell per input sized to its
+  FF need (run `int3b`) read -18.3 ps and is not adopted. The grade's release run, views,
+  tables, IR maps, power at both speeds and integration notes have not been made.
+- The sign-off plumbing of the grade's second configuration (`make power-table`, the IR
+  map scaled to 1.1 GHz, timing tables at 909 ps) has been run only on small inputs and
+  stubs, and the power table's figure names come from the command's help, not from a real
+  report. At 1.0 GHz the same scripts ran in `signoff_19`.
+- The short core reset's hold of 24 edges rests on a worst case of 17 edges that was
+  reasoned from the synchronizers, with one lost edge each for metastability. The bench
+  runs with zero delay and never loses an edge, so its transfers reach the bridge by about
+  E2 + 10, and a hold of about 11 edges would still pass the ERROR checks; the checks of
+  CORE_RESET's end (378 of the 546 cases) and of the sweep's end (all 546) catch a release
+  one or more edges early. The Murphi model of the bridge leaves the reset's length out
+  and has no rule that a transfer in flight at a core reset ends with ERROR, so it cannot
+  show this case. Memory-window transfers and stream traffic during a short reset, pulse
+  widths that are not whole `clk` periods, `test_mode` and a second fall during the hold
+  are not in the run.
+- `eco/base.sha256` still names release 1.3's files, which the metal revision stages at
+  `b0e79dc` read. A metal revision of release 1.3.2 would need the digests of its own base.
 - The select step's report gives up to 158 ps of slew at SS on one result gate and its
   selects in run `int2`, read before the tree is legalized, and 152 ps with the buffer that
   it adds; at the end of the stage the worst register clock pin, a select copy, reads
