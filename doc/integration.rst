@@ -11,13 +11,15 @@ views. What the block does at its ports is specified in the interface specificat
 Outline and pins
 ----------------
 
-The figures in these notes are those of release 1.3.1 (commit ``b0e79dc``), the metal
-revision of release 1.3, from its release run ``signoff_18`` (``runs/signoff_18.rst``).
-The revision changed wires alone, on M1 to M6 and V1 to V5. Where its record gives no
-figure, the notes quote release 1.3 (commit ``cb831dc``), whose database the revision is
-built on, from run ``signoff_15`` (``runs/signoff_15.rst`` and the records named after it).
-A few figures that neither release's records give are release 1.2's, from run
-``signoff_10`` (``runs/signoff_9.rst``), and they say so. The notes of release 1.2 are in
+The figures in these notes are those of release 1.3.2 (commit ``bb45b4d``), a new base
+with the held core reset, from its release run ``signoff_19`` (``runs/signoff_19.rst`` and
+the records named after it). Where that record gives no figure, the notes quote release
+1.3 (commit ``cb831dc``, run ``signoff_15``), on the same outline, grid, bumps and pin
+orders, or release 1.2 (run ``signoff_10``, ``runs/signoff_9.rst``), and they say so. The
+sections on scan, power, IR drop, views and revisions have not yet been brought to release
+1.3.2: where they name run ``signoff_16`` or ``signoff_18`` they give release 1.3.1's
+figures, and release 1.3.2's are in ``runs/signoff_19.rst``, ``runs/signoff_19_ir.rst``
+and ``runs/signoff_19_timing.rst``. The notes of release 1.2 are in
 this file as of commit ``70494f3``, and those of release 1.1 as of commit ``21e8c31``.
 
 The block is a rectangle of 157.788 by 251.370 um (run ``signoff_15``) with its origin at
@@ -70,16 +72,13 @@ chip need not relate them.
 
 Each clock has a tree of its own inside the block. Its insertion delay is the mean arrival
 at the block's registers, measured from the clock pin in the functional mode with
-sign-off's extraction. The ``clk`` row below is release 1.3.1's sign-off (run
-``signoff_18``). That record gives no ``hclk`` figure, so the ``hclk`` row is release
-1.3's (run ``signoff_15``). Release 1.3.1's views name the same ``hclk`` means at SS and
-FF (``runs/signoff_16_views.rst``).
+sign-off's extraction, in release 1.3.2's sign-off (run ``signoff_19``).
 
 ======  ========  ========  ========  ===============
 Clock   SS        TT        FF        Run
 ======  ========  ========  ========  ===============
-clk     329.2 ps  259.5 ps  220.8 ps  ``signoff_18``
-hclk    127.5 ps  95.2 ps   77.4 ps   ``signoff_15``
+clk     306.9 ps  242.9 ps  207.7 ps  ``signoff_19``
+hclk    130.2 ps  97.1 ps   78.8 ps   ``signoff_19``
 ======  ========  ========  ========  ===============
 
 The plan (Aulla-FTM plan, section Clock tree) gives the structure of the tree, with SLVT
@@ -96,8 +95,8 @@ The earliest and the latest register of each clock are in the timing models as t
 The chip's tree must deliver each clock to the block's pin earlier than to the chip's
 flops that exchange data with the block, by the insertion delay of the table. For
 example, if the switch flops that drive ``sw_eg0_tdata`` see a rising edge of ``clk`` at
-time T at SS, the block's ``clk`` pin must see it at T - 329.2 ps, and at T - 220.8 ps at
-FF. The lead differs by 108.4 ps between the corners, and the chip's tree must give it at
+time T at SS, the block's ``clk`` pin must see it at T - 306.9 ps, and at T - 207.7 ps at
+FF. The lead differs by 99.2 ps between the corners, and the chip's tree must give it at
 each corner. The block's registers then tick on average with the chip's flops, which is
 what the port budgets below assume. In an ideal-clock analysis at the chip, OpenSTA takes
 the tree from the clock tree path arcs of the model (the "macro clock tree delay" line of
@@ -109,10 +108,10 @@ Port budgets
 
 The registers on the block's port paths are found as sign-off finds them, from the
 inputs' fanout and the outputs' fanin. Release 1.3's tree table counts 3,669 of them on
-``clk`` (``runs/signoff_15_tree.rst``). In release 1.3.1 they are clocked within 26.7 ps
-of their own mean at SS (run ``signoff_18``), and the specification allows 50 ps. The
-records of releases 1.3 and 1.3.1 give the spread at SS alone, so the other figures here
-are release 1.2's (run ``signoff_10``). In that release the 3,667 port registers of
+``clk`` (``runs/signoff_15_tree.rst``). In release 1.3.2 the 3,665 port registers of ``clk`` are clocked within 19.6 ps of the
+mean at SS, 19.1 ps at TT and 18.8 ps at FF, and the 102 of ``hclk`` within 3.1 ps (run
+``signoff_19``). The specification allows 50 ps. The figures that follow are release
+1.2's (run ``signoff_10``). In that release the 3,667 port registers of
 ``clk`` were within 32.2 ps at SS (the furthest, ``u_pass_through.pass_out[266]``, early),
 30.0 ps at TT and 29.6 ps at FF (``u_port0.u_egress.out_tvalid``, late), and the 102 of
 ``hclk`` within 3.0 ps.
@@ -154,32 +153,22 @@ Timing margins
 --------------
 
 The table gives the worst slack inside the block and at its ports under the budgets
-above, in ps. It is release 1.3's, from ``make timing-tables`` in run ``signoff_15`` on
-sign-off's extraction of ``6_eco`` (``runs/signoff_15_timing.rst``, which also gives TNS,
-failing counts and the worst path of each). No endpoint fails. That record names its
-checkout ``cb831dc-dirty``. The run started in a clean clone of ``cb831dc``, and its
-sign-off record had written the run table (``runs/signoff.csv``) in the clone before the
-tables were made.
+above, in ps. It is release 1.3.2's, from ``make timing-tables`` in run ``signoff_19`` on
+sign-off's extraction of ``6_eco`` (``runs/signoff_19_timing.rst``, which also gives TNS,
+failing counts and the worst path of each). No endpoint fails.
 
 =====  =====  ========  ========  ========  ========  ========  ========
 Mode   Clock  Setup SS  Setup TT  Setup FF  Hold SS   Hold TT   Hold FF
 =====  =====  ========  ========  ========  ========  ========  ========
-func   clk    12.8      181.2     259.8     8.0       6.1       2.1
-func   hclk   280.7     449.0     540.2     26.3      15.1      7.9
-shift  clk    177.2     369.4     470.6     8.0       6.1       2.1
-shift  hclk   306.8     466.4     554.3     26.3      15.1      7.9
+func   clk    55.7      224.5     293.0     11.6      10.1      5.7
+func   hclk   608.6     727.2     792.1     27.6      14.4      6.4
+shift  clk    115.2     339.0     458.7     11.6      10.1      5.7
+shift  hclk   608.6     706.5     750.4     27.6      14.4      6.4
 =====  =====  ========  ========  ========  ========  ========  ========
 
-Release 1.3.1 has no tables of its own, because ``make eco-signoff`` does not make them
-(run ``signoff_18``). Its sign-off reads the worst setup at SS as +12.85 ps in the
-functional mode and +177.2 ps in shift, and hold as +8.0, +6.1 and +2.1 ps at SS, TT and
-FF, which are release 1.3's figures. The paths that the revision patched have +285.0 ps
-of setup at SS and +10.3 ps of hold at FF.
-
 The hold margins are those of the block alone. The block was not timed flat inside a
-chip netlist, where its hold may read a few picoseconds worse. The +2.1 ps at FF would
-not cover that, so the chip should time the block flat (``runs/signoff_15.rst``, section
-Margins that the base leaves for metal revisions).
+chip netlist, where its hold may read a few picoseconds worse. The +5.7 ps at FF may
+not cover that, so the chip should time the block flat.
 
 Resets
 ------

@@ -91,3 +91,5 @@ int1,cts (crashed),,,,,,,,8.9,"778abba: with the delay-sum adder apart, select c
 int2,cts,-0.0163,-0.076,0.0049,,,20124,3182,14.8,"dfa9046: scan-order buffers removed at the end of the stage, SLVT swap (1,242 cells, 6.9%) and late design-rule repair; every class but pass-through (-7.0) above +33 ps; 26 slew misses, 25 on the delay-sum adder's tie net; sign-off equiv passes on 4_cts"
 int3a,cts,-0.0130,-0.088,0.0048,,,20111,3097,14.5,"0f1b8a7: adder widens its narrow operand inside; record loop +45.1, core reset +105.6, every class but pass-through (-10.4, 11 failing; two RVT HB4xp67 per pass_in) above +79; 0 slew misses; 1,100 SLVT swaps, 6.8%"
 int3b,cts,-0.0210,-0.234,0.0049,,,20117,3162,54.6,"0f1b8a7 with INPUT_HOLD=1: 1,277 input delay cells (1,201 HB4xp67 RVT) and 1,885 more from the generic repair; pass-through -18.3 (20 failing), other classes as int3a; not adopted"
+rel1,eco (stopped),,,,0,0,,2798,,"trial of 6e3ea95 (held core reset, 1000 ps): tree +97.6 ps setup SS, +4.8 ps hold FF, 2,798 hold buffers, 413 SLVT swaps (6.0%); route 0 markers; one tie-low cell on the unused wd_in[31:24] of the four sequence banks (33 pins, 90 um) read 346 to 485 ps of slew at SS, beyond the ECO slew mend; stopped in its first ECO round; sign-off probe of 6_final: gatesim, equiv, structure pass, hold -24.1 ps at SS on scan_in[14] and 32 slew pins before the ECO round"
+signoff_19,eco (sign-off and release bars),0.0557,0.000,0.0057,0,0,20224,3641,,"release run of bb45b4d from an empty build folder, 12 router threads: first attempt's route killed for memory beside a probe, then make signoff again in the same folder from the route (earlier stages up to date): route 46.6 min, ECO round 102.1 min (two rounds, the second for +0.7 ps hold at FF), sign-off 17.7 min: SIGNOFF PASS (28 passed); clk mean arrival 306.9 ps at SS, port registers 19.6 ps, clock-pin slew 42.8 ps, standard-cell power 21.02 mW, IR 2.59 / 2.71% own map; release 1.3.2"

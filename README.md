@@ -23,16 +23,39 @@ The current release is 1.3.2, a new base with release 1.3.1's ports, registers a
 register transfer which the AHB side launched before it saw a short core reset still ends
 with ERROR, and the minimum `rst_n` pulse is two `clk` periods (interface specification,
 sections Core reset and Revision history). It is signed off by run `signoff_19`: `make
-signoff SIGNOFF_RECORD=1` and `make release-bars` in a clean checkout of commit `@@COMMIT@@`
+signoff SIGNOFF_RECORD=1` and `make release-bars` in a clean checkout of commit `bb45b4d`
 (`runs/signoff_19.rst`).
 
-@@TABLE@@
+| Target | Specification | Release 1.3.2 | Run |
+|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | met, +55.7 ps worst setup slack | `signoff_19` |
+| Hold at every corner | met | met: +11.6 ps at SS, +10.1 ps at TT, +5.7 ps at FF | `signoff_19` |
+| Fabric clock | 250 MHz | met | `signoff_19` |
+| Scan shift | 100 MHz | met at every corner, 16 chains shift correctly | `signoff_19`, `make scan-shift` |
+| `clk` mean arrival at SS | at most 350 ps | 306.9 ps | `signoff_19` |
+| Port registers against the mean clock arrival | within 50 ps | 19.6 ps at SS | `signoff_19` |
+| Clock-pin slew | at most 60 ps | 42.8 ps at TT | `signoff_19` |
+| Signal slew | at most 0.32 ns | 269.3 ps worst at SS | `signoff_19` |
+| Sustained updates per path | 1 every 2 cycles | 2.000 cycles per update | `signoff_19` (bench `test=workload`) |
+| Hold cells | at most 4,000 | 3,641 | `signoff_19` (`6_eco`) |
+| Standard-cell power at the workload | below 21.3 mW | 21.02 mW (clock 4.38, sequential 7.50, combinational 9.13) | `signoff_19` |
+| Static IR drop per rail | at most 3% at 1.25 x peak | 2.59 / 2.71% (VDD / VSS) at 1.25 times the specification's load (`make ir-map`, an estimate); 2.18 / 2.39% in sign-off's `ir` check | `signoff_19` |
+| SLVT share | at most 25% of instances | 6.4% of standard cells | `signoff_19`, `make slvt-share` |
+| Spare cells | about 2% | 970 in 53 clusters (2.0%) | `signoff_19` |
+| Outline | 157.788 x 251.370 um | met | `signoff_19` |
+| DRC, LVS | clean | clean (LVS traces pins, the kit has no device deck) | `signoff_19` |
+
+Sign-off reads `SIGNOFF PASS aulla_ftm: 28 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults, record`, and its release bars `SIGNOFF PASS aulla_ftm: 29 passed`. The grid is
+release 1.3.1's. Its IR drop rose from 1.90 / 1.93%
+in release 1.3.1 to 2.59 / 2.71%, at a row of placement buffers by the south edge
+(`place7282` and its neighbours at about (119.8, 5.1) um).
 
 ## Releases
 
 | Release | Commit | Signed off | Runs |
 |---|---|---|---|
-| 1.3.2 | `bb45b4d`, records in later commits | @@SIGNED@@ | `signoff_19`: `make signoff SIGNOFF_RECORD=1` and `make release-bars` in a clean checkout from an empty build folder (`runs/signoff_19.rst`) |
+| 1.3.2 | `bb45b4d`, records in later commits | yes: `SIGNOFF PASS`, and `signoff run --release` passed | `signoff_19`: `make signoff SIGNOFF_RECORD=1` and `make release-bars` in a clean checkout from an empty build folder (`runs/signoff_19.rst`) |
 | 1.3.1 | `b0e79dc` | yes: `SIGNOFF PASS aulla_ftm-eco`, and `signoff run --release` passed | `signoff_18`: `make eco-signoff SIGNOFF_RECORD=1` with views and `make eco-release-bars` in a clean checkout, on release 1.3's files of `signoff_17` (`runs/signoff_18.rst`); first signed off by `signoff_16` at `f5266fa` |
 | 1.3 | `cb831dc` | yes: `SIGNOFF PASS`, and `signoff run --release` passed | `signoff_15` (`runs/signoff_15.rst`); rebuilt by `make signoff` from an empty build folder in `signoff_17`, with equal digests (`runs/signoff_17.rst`) |
 | 1.2 | `0691bd2`, records in `70494f3` | yes; superseded | `signoff_9`, `signoff_10` |
@@ -143,6 +166,9 @@ Open (none of them is a sign-off item of a release):
   show this case. Memory-window transfers and stream traffic during a short reset, pulse
   widths that are not whole `clk` periods, `test_mode` and a second fall during the hold
   are not in the run.
+- The integration notes give release 1.3.2's outline, clock insertion, port skew and
+  timing margins, but their sections on scan, power, IR drop, views and revisions still
+  quote release 1.3.1's runs, as their opening paragraph says.
 - `eco/base.sha256` still names release 1.3's files, which the metal revision stages at
   `b0e79dc` read. A metal revision of release 1.3.2 would need the digests of its own base.
 - The select step's report gives up to 158 ps of slew at SS on one result gate and its
@@ -153,21 +179,22 @@ Open (none of them is a sign-off item of a release):
 - The scan order's load-free buffers are now removed at the end of the tree stage, after a
   crash of `repair_design` in run `int1`; that the crash came from them is likely, not
   proven.
-- Release 1.3's hold margin at FF is +2.1 ps (`signoff_15`): enough for the block's sign-off
-  and for metal revisions that keep every other wire, but thin against flat timing at the
-  chip, which can read hold inside a block a few picoseconds worse.
-- After the ECO round's detailed route one signal pin reads 290.8 ps at SS, 90.9% of the
-  limit (`_26930_/A1`, `signoff_15`), where the round's slew mend, which runs before that
-  route, saw none over 90%.
+- Hold at FF is +5.7 ps in release 1.3.2 (`signoff_19`): enough for the block's sign-off,
+  but thin against flat timing at the chip, which can read hold inside a block a few
+  picoseconds worse.
+- The IR drop of release 1.3.2 is 2.59 / 2.71% at 1.25 times the specification's load and
+  2.73 / 2.98% at sign-off's load, against 3%. Its worst point is a row of placement
+  buffers at the south edge, which has not been spread.
 - `signoff_16`'s own digests of the revision's `6_eco` were not recorded and its files are
   gone, so `signoff_18`'s cannot be compared with them.
 - Icarus 13.0 cannot compile the bench (unpacked structs and `inside`), so only Verilator
   runs it, as in sign-off.
 - Under the name `aulla_ftm-eco` sign-off's `lock` check lists two items where the base's
   lists three (the included limits file is not listed).
-- Run time: the ECO round took 54.6 min in `signoff_17` against a target of 30; each
-  router pass over the block costs the worker set-up whatever the number of changed nets
-  (`runs/drt_1.rst`).
+- Run time: the ECO round took 102 min in two rounds in `signoff_19` (the second for
+  +0.7 ps of hold at FF, under its 2 ps margin) against a target of 30; each router pass
+  over the block costs about 11 minutes of worker set-up whatever the number of changed
+  nets (`runs/drt_1.rst`).
 - The tree builder's 56 delay buffers and the balance step's 70 buffers ahead of gates
   remain (`runs/tree_2.rst`), and the port balance step's branch that gives an early
   register a buffer of its own has not yet run in the ECO round.
