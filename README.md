@@ -47,15 +47,14 @@ signoff SIGNOFF_RECORD=1` and `make release-bars` in a clean checkout of commit 
 
 Sign-off reads `SIGNOFF PASS aulla_ftm: 28 passed; not applicable: frozen, antenna, rebuilt,
 levels, faults, record`, and its release bars `SIGNOFF PASS aulla_ftm: 29 passed`. The grid is
-release 1.3.1's. Its IR drop rose from 1.90 / 1.93%
-in release 1.3.1 to 2.59 / 2.71%, at a row of placement buffers by the south edge
+release 1.3.1's. Its IR drop rose from 1.90 / 1.93% in release 1.3.1 to 2.59 / 2.71%, at a row of placement buffers by the south edge
 (`place7282` and its neighbours at about (119.8, 5.1) um).
 
 ## Releases
 
 | Release | Commit | Signed off | Runs |
 |---|---|---|---|
-| 1.3.2 | `bb45b4d`, records in later commits | yes: `SIGNOFF PASS`, and `signoff run --release` passed | `signoff_19`: `make signoff SIGNOFF_RECORD=1` and `make release-bars` in a clean checkout from an empty build folder (`runs/signoff_19.rst`) |
+| 1.3.2 | `bb45b4d`, records in later commits | yes: `SIGNOFF PASS`, and `signoff run --release` passed | `signoff_19`: `make signoff SIGNOFF_RECORD=1` and `make release-bars` in a clean checkout from an empty build folder, restarted once from the route in the same folder after its router was killed for memory (`runs/signoff_19.rst`) |
 | 1.3.1 | `b0e79dc` | yes: `SIGNOFF PASS aulla_ftm-eco`, and `signoff run --release` passed | `signoff_18`: `make eco-signoff SIGNOFF_RECORD=1` with views and `make eco-release-bars` in a clean checkout, on release 1.3's files of `signoff_17` (`runs/signoff_18.rst`); first signed off by `signoff_16` at `f5266fa` |
 | 1.3 | `cb831dc` | yes: `SIGNOFF PASS`, and `signoff run --release` passed | `signoff_15` (`runs/signoff_15.rst`); rebuilt by `make signoff` from an empty build folder in `signoff_17`, with equal digests (`runs/signoff_17.rst`) |
 | 1.2 | `0691bd2`, records in `70494f3` | yes; superseded | `signoff_9`, `signoff_10` |
